@@ -1,0 +1,550 @@
+Chalawan-EPDCCH specification
+=============================
+
+Chalawan-EPDCCH builds the EPDCCH part of each LTE downlink subframe for one 20 MHz carrier with
+eight transmit antennas. You send it DCI descriptors and precoding weights, and it returns every
+resource element of the PRB pairs of its two EPDCCH sets, precoded onto the eight antennas, as a
+stream that the grid combiner adds into its grid. The block is one flat level, ``epdcch``, on IHP
+SG13G2. It runs on core_clk at 134.4 MHz (7.44 ns) with a configuration port on cfg_clk at
+67.2 MHz, and holds nine SRAM macros.
+
+The block implements 3GPP TS 36.212 (sections 5.1.1, 5.1.3.1, 5.1.4.2 and 5.3.3) and TS 36.211
+(sections 6.2.4A, 6.8A, 6.10.1.2, 6.10.3A, 6.10.5 and 7.2) for normal cyclic prefix and normal
+subframes. Primary and secondary synchronization signals and PBCH are not avoided, so you must not
+configure an EPDCCH set on the six centre PRBs.
+
+Data flow
+---------
+
+========================  =======  ==============================================================
+Unit                      Clock    Work
+========================  =======  ==============================================================
+``desc_queue``            core     Takes two-beat descriptors into the descriptor RAM, closes a
+                                   subframe at its last flag, holds the last descriptor back
+``dci_encoder``           core     Checks each DCI against its subframe's configuration, CRC with
+                                   RNTI mask, tail-biting convolutional code, sub-block
+                                   interleaving into the coded RAM
+``symbol_source``         core     Rate matching from the circular buffer, scrambling, QPSK, one
+                                   symbol a cycle
+``ereg_mapper``           core     Resource elements of each candidate in transmission order, one a
+                                   cycle, into four bank queues, and the occupancy record
+``scatter_arbiter``       core     Bank queues against the precoder's reads on the four grid banks
+``dmrs_gen``              core     DMRS of ports 107 to 110 with their cover codes
+``weight_store``          core     Weight port, two weight buffers, weight reads for the precoder
+``precoder``              core     Drain order, weight cache, zero rule, output register and skid
+                                   buffer, with ``precoder_lane`` x LANES
+``cfg_regs``              cfg      AXI4-Lite slave, cell and set registers, commit, status
+``subframe_ctrl``         core     Subframes in flight, configuration snapshots, drain start and
+                                   release
+========================  =======  ==============================================================
+
+Shared parts are ``gold_seq`` (the length-31 Gold sequence of TS 36.211 section 7.2) and the
+wrappers ``sram_64x64``, ``sram_256x32``, ``sram_256x64``, ``clock_gate`` and ``reset_sync``. The
+nine SRAM wrappers are instantiated in the top level, so that every macro is found as
+``u_<name>.u_macro`` in the flat netlist.
+
+LANES is a parameter of the top level and takes 4 or 8. Elaboration stops on any other value.
+
+Subframe life cycle
+-------------------
+
+A subframe is named by its time, ``t = 10 * SFN + subframe`` (0 to 10239). It passes through five
+steps.
+
+1. Collect. Descriptors with the same time are written into one half of the descriptor RAM. The
+   subframe closes when a descriptor with the last flag is accepted.
+2. Start. When the encoder takes up the subframe's first descriptor, ``subframe_ctrl`` takes the
+   subframe's configuration snapshot. Every unit that handles the subframe reads only that
+   snapshot until the subframe completes.
+3. Encode and map. DCIs are encoded and mapped in arrival order, one after the other, while later
+   descriptors of the same subframe are still arriving.
+4. Drain. Once the subframe is closed, all its DCIs are mapped and the previous drain has ended,
+   the precoder sends every element of every PRB pair of the enabled sets.
+5. Complete. After the last output beat the grid half, the snapshot, the descriptor half and the
+   weight buffer of the subframe are released.
+
+At most two subframes are in flight. Each gets an in-flight index ``f`` that alternates 0, 1, 0,
+... in order of arrival and returns to 0 after a core reset. Index ``f`` selects the descriptor
+RAM half, the coded RAM, the grid half and the snapshot. The weight buffer is chosen differently,
+by the subframe number modulo two. A subframe can start collecting only when the previous
+subframe with the same index has completed.
+
+The last descriptor of a subframe (the one with the last flag) is accepted only when every
+earlier subframe has completed and the subframe's weight buffer holds complete weights. The
+descriptor waits in the port's input register with desc_ready low until then. This hold keeps the
+latency from the last descriptor within one OFDM symbol at both lane counts, because the drain of
+the subframe ahead never adds to it.
+
+A subframe whose snapshot enables no set completes without output beats as soon as its
+descriptors have been processed. It releases its buffers then and sets the empty-subframe status
+bit. An aborted subframe (see `Errors`_) completes in the same way and sets only the abort bit.
+
+Weight buffer b is loaded from the accepted write with wt_last to buffer b until the subframe that
+uses it completes. While it is loaded, a write to it waits in the port's input register with
+wt_ready low. The flag clears on the edge that releases the buffer and is set again only by a
+wt_last write accepted after that edge, so a held last descriptor of the next subframe of the same
+parity never sees the old weights as loaded. The last descriptor of every subframe, even one
+whose configuration enables no set, waits for its buffer to be loaded.
+
+Descriptor format
+-----------------
+
+A descriptor is two beats on the descriptor port, the header with desc_first high and then the
+payload with desc_first low.
+
+========  =========  ==========================================================================
+Bits      Field      Meaning
+========  =========  ==========================================================================
+15:0      rnti       RNTI, masks the CRC
+16        set        EPDCCH set (0 or 1)
+19:17     al_code    aggregation level 1, 2, 4, 8, 16 or 32 as code 0 to 5
+24:20     ecce       first ECCE of the candidate within its set
+31:25     length     payload length A in bits, 1 to 64
+35:32     subframe   subframe number, 0 to 9
+45:36     sfn        system frame number, 0 to 1023
+46        last       last descriptor of the subframe
+63:47     reserved   ignored
+========  =========  ==========================================================================
+
+The payload beat carries the DCI bits right-aligned, with the first bit a(0) in bit A-1 and the
+last bit a(A-1) in bit 0. Bits above A-1 are ignored.
+
+Encoding
+--------
+
+CRC. The 16 parity bits p(0) to p(15) of TS 36.212 section 5.1.1 (generator D^16 + D^12 + D^5 +
+1, register cleared, a(0) first) are appended after the payload, each XORed with one RNTI bit,
+MSB first: c(A + k) = p(k) XOR rnti[15 - k]. K = A + 16 is at most 80.
+
+Convolutional code. The rate-1/3 tail-biting code of TS 36.212 section 5.1.3.1 starts with its
+shift register loaded from c(K-1) to c(K-6). Its three outputs for input c(k) are
+
+* d0(k) = c(k) ^ c(k-2) ^ c(k-3) ^ c(k-5) ^ c(k-6) (generator 133 octal),
+* d1(k) = c(k) ^ c(k-1) ^ c(k-2) ^ c(k-3) ^ c(k-6) (171 octal),
+* d2(k) = c(k) ^ c(k-1) ^ c(k-2) ^ c(k-4) ^ c(k-6) (165 octal),
+
+with indices taken modulo K.
+
+Sub-block interleaving. Each output stream is written row by row into R = ceil(K / 32) rows of 32
+columns after N_D = 32 R - K dummy bits. The columns are permuted by the pattern 1, 17, 9, 25, 5,
+21, 13, 29, 3, 19, 11, 27, 7, 23, 15, 31, 0, 16, 8, 24, 4, 20, 12, 28, 2, 18, 10, 26, 6, 22, 14,
+30 and read column by column. The three interleaved streams are concatenated, d0 first, into the
+circular buffer of 96 R positions.
+
+Circular buffer in the coded RAM. The encoder writes the circular buffer with its dummy positions
+removed, so that a DCI's coded RAM slot holds exactly the 3K bits that rate matching reads, in
+order. Rate matching then reads them cyclically from bit 0 for as many bits as the candidate has,
+E = 2 x (number of resource elements that the candidate gets). The slot of DCI n (0 to 15, its
+position in the subframe) is words 16n to 16n + 7 of coded RAM ``f``, bit j of the buffer in bit
+j mod 32 of word 16n + j / 32.
+
+Scrambling. Each DCI's bits b(i) are XORed with the Gold sequence c(i) of TS 36.211 section 7.2,
+restarted for every DCI with c_init = 512 x subframe + n_ID of the DCI's set (TS 36.211 section
+6.8A.2, with n_s / 2 rounded down equal to the subframe number).
+
+QPSK. Bits b(2i) and b(2i+1) form symbol i. The block keeps the two bits and never forms the
+scaled values: the in-phase sign is 1 - 2 b(2i) and the quadrature sign 1 - 2 b(2i + 1).
+
+Resource mapping
+----------------
+
+PRB pairs. Each enabled set m has N_RB = 2, 4 or 8 PRB pairs, listed in ascending PRB order as
+entries 0 to N_RB - 1. The sets hold 4 N_RB ECCEs each.
+
+EREGs (TS 36.211 section 6.2.4A). In every PRB pair the 144 resource elements that are not DMRS
+positions are numbered i = 0 to 143, subcarrier first and then symbol. Element i belongs to EREG
+i mod 16 and is its (i / 16)-th element. The DMRS positions are symbols 5, 6, 12 and 13 at
+subcarriers 0, 1, 5, 6, 10 and 11, whether or not DMRS is sent there.
+
+ECCEs (TS 36.211 section 6.8A.1). ECCE n of a set holds four EREGs, for j = 0 to 3:
+
+* localized: EREG (n mod 4) + 4j of entry n / 4,
+* distributed: EREG n / N_RB + 4j of entry (n + j max(1, N_RB / 4)) mod N_RB.
+
+Candidate. A DCI with aggregation level L and first ECCE n0 uses ECCEs n0 to n0 + L - 1 of its
+set.
+
+Antenna port (TS 36.211 section 6.8A.5). A localized DCI uses one port, 107 + n', with n' = (n0
+mod 4) + (rnti mod min(L, 4)). A distributed DCI uses ports 107 and 109 alternately within each
+EREG: the even elements of an EREG (as numbered above) go on port 107 and the odd ones on port
+109, counted over all nine elements whether or not they carry EPDCCH.
+
+Skipped elements. The mapper gives a symbol only to a candidate's element that is not
+
+* in the control region (symbol below the start symbol, 1 to 4),
+* a CRS position of the configured ports (TS 36.211 section 6.10.1.2, v_shift = cell ID mod 6):
+  with one port, subcarriers k = v_shift mod 6 in symbols 0 and 7 and k = (v_shift + 3) mod 6 in
+  symbols 4 and 11 (every six subcarriers); with two ports, k = v_shift mod 3 in symbols 0, 4, 7
+  and 11 (every three); with four ports, symbols 1 and 8 as well,
+* a CSI-RS position, in a subframe whose bit is set in the CSI subframe mask, of any four-port
+  CSI-RS configuration whose bit is set in the CSI bitmap (TS 36.211 section 6.10.5.2).
+
+The sixteen bits of the CSI bitmap select the four-port configurations below. Each takes
+subcarriers k' and k' - 6 in subframe symbols l and l + 1.
+
+======  ======  ====  ====  ======  ======  ====  ====
+Bit     Config  k'    l     Bit     Config  k'    l
+======  ======  ====  ====  ======  ======  ====  ====
+0       0       9     5     8       8       6     9
+1       1       11    9     9       9       8     12
+2       2       9     9     10      20      11    8
+3       3       7     9     11      21      9     8
+4       4       9     12    12      22      7     8
+5       5       8     5     13      23      10    8
+6       6       10    9     14      24      8     8
+7       7       8     9     15      25      6     8
+======  ======  ====  ====  ======  ======  ====  ====
+
+Order. Symbols go to elements in order of symbol, then PRB index, then subcarrier (TS 36.211
+section 6.8A.5), over all the candidate's PRB pairs. The candidate's bit count E follows from the
+same rule, and rate matching runs until the mapper has no element left.
+
+Grid. PRB slot s is the rank (0 to 15) of a PRB pair in ascending PRB index over the union of the
+enabled sets. Slot s lives in grid bank s mod 4, bank half ``f``. Element e = 12 l + k (symbol l,
+subcarrier k, 0 to 167) of slot s is nibble e mod 8 of word 128 f + 21 (s / 4) + e / 8. A nibble
+holds the symbol bits in 1:0 (bit 0 from b(2i), bit 1 from b(2i + 1)) and the port less 107 in
+3:2. Every code is legal, so the grid itself never marks an element empty.
+
+Occupancy record. Each grid half has, in flops, one bit per slot and EREG (256) and one per slot
+and port (64). When the mapper starts a DCI it sets the EREG bits of all the candidate's EREGs.
+It sets a port bit whenever it writes an element of that port into that slot. Both records of a
+half clear in one cycle when the half's subframe completes.
+
+DMRS
+----
+
+dmrs_gen follows TS 36.211 section 6.10.3A.2 with n_SCID = 2, one sequence per set and subframe,
+c_init = (subframe + 1)(2 n_ID + 1) 2^16 + 2. At PRB index n_PRB the DMRS element of port p, at
+symbol index l' = 0 to 3 (symbols 5, 6, 12, 13) and m' = 0 to 2, is
+
+* subcarrier 5 m' + 1 for ports 107 and 108, 5 m' for ports 109 and 110,
+* sign of I: w(l') (1 - 2 c(2 r)), sign of Q: w(l') (1 - 2 c(2 r + 1)), with r = 330 l' + 3 n_PRB
+  + m',
+* w(l') the cover code of the port, [+1 +1 +1 +1] for ports 107 and 109 and [+1 -1 +1 -1] for 108
+  and 110, read at l' when m' + n_PRB is even and at 3 - l' when it is odd.
+
+DMRS is sent on a port of a slot only where that slot's port bit is set in the occupancy record.
+
+Precoding and drain
+-------------------
+
+Weights. Buffer b holds, for each slot s, port p (0 to 3 for 107 to 110) and antenna a, a complex
+weight W with 14-bit two's-complement I and Q, read as value / 8192.
+
+Zero rule. For element (k, l) of slot s the drain sends on antenna a:
+
+* at a DMRS position, the sum over the two ports of the position's CDM group (107 and 108 at
+  subcarriers 1, 6, 11, 109 and 110 at 0, 5, 10) whose port bit is set, of W(s, p, a) times that
+  port's DMRS element,
+* elsewhere, if the element's EREG bit is set and the element is not in the control region, a CRS
+  or a CSI-RS position, W(s, p, a) times the grid's symbol with p the grid's port,
+* zero otherwise, whatever the grid half held before.
+
+Arithmetic. A symbol is x = sI + j sQ with signs sI and sQ. The product is I = WI sI - WQ sQ and
+Q = WI sQ + WQ sI, exact in 16 bits. The DMRS sum of two ports is saturated to -32768 to 32767.
+Nothing is rounded, so the output is the weighted sum in units of 2^-13 and the combiner applies
+the 1 / sqrt(2) of QPSK in its own gain.
+
+Output order. Slots go out in ascending order, each with all 168 elements, symbol by symbol and
+subcarrier by subcarrier within a symbol. ant_last marks the subframe's last beat. At eight lanes
+one beat can leave every cycle, at four lanes every second cycle.
+
+Pipeline. A grid word holds eight elements, so the precoder reads a bank at most once in eight
+cycles. The read goes out on edge 0, is captured by the wrapper's read register on edge 1, the
+element and its DMRS are selected on edge 2, the weights are selected and the symbol rotation is
+applied on edge 3, the sums are formed and saturated on edge 4, and the output register loads on
+edge 5. At four lanes the upper antennas' sums go straight into the output register, so they too
+arrive by edge 5.
+
+Weight cache. The precoder holds the weights of the slot it drains and of the next slot in two
+flop halves of 4 x 8 x 28 bits, and loads the next half from the weight RAM (16 words) while the
+current slot drains.
+
+Configuration and commit
+------------------------
+
+The host writes the cell and set registers and then the commit register, which names the time (SFN
+and subframe) from which the new configuration applies. A commit first validates the written
+values and computes the slot table. A configuration that is not valid is rejected with an error
+bit and changes nothing. A valid one becomes the pending configuration, and replaces a pending one
+that has not taken effect.
+
+A configuration is valid when the CRS code is 0 to 2, the start symbol is 1 to 4, and for each
+enabled set the PRB count code is 0 to 2 and its N_RB PRB entries are below 100 and strictly
+ascending, the two enabled sets share no PRB, and the commit's subframe is 0 to 9. The validation
+works on a copy taken with the commit write, so register writes during it are free. A commit
+written while the previous one is still being validated waits, and its write response comes after
+that validation ends.
+
+At the start of each subframe with time t, the snapshot takes the pending configuration if there is
+one and (t - t_commit) mod 10240 is below 5120, and the active one otherwise. Once a snapshot has
+taken the pending configuration, the cfg side makes it the active one. After a cfg reset both are the defaults, which enable no
+set. A snapshot and a commit on the same edge see each other's old values, so the snapshot takes
+the configuration that was committed before that edge.
+
+Errors
+------
+
+A DCI is skipped, with its own sticky error bit, when its set is not enabled, its aggregation level
+code is above 5 or above what the set holds, its first ECCE is not a multiple of L or its ECCEs run
+past the set, its ECCEs overlap those of an earlier DCI of the same set and subframe, or its length
+is 0 or above 64. A skipped DCI writes nothing into the grid.
+
+The descriptor port resynchronizes on desc_first. After a core reset, and whenever a beat arrives
+out of order (a payload without a header, or a header while a payload is expected), beats are
+discarded until a header arrives, and the framing error bit is set. A header that arrives while a
+payload is expected starts a new descriptor and the earlier header is dropped.
+
+A subframe closes only at its last flag. Descriptors beyond the sixteenth of a subframe are dropped
+with the overflow bit set, and the last flag still closes the subframe. A header with another time
+while a subframe is collecting aborts that subframe: its DCIs produce no output, it completes
+without output beats, and the abort bit is set. A header with a subframe number above 9 is dropped
+with the framing bit set. The framing bit is set only when a beat is discarded. A sticky error
+bit that is set by the core and cleared by a write to the ERROR register on the same edge stays
+set.
+
+Clocks, resets and test
+-----------------------
+
+cfg_clk is core_clk divided by two in the clock generator and reaches the block as its own port,
+its rising edges aligned with every other core_clk rising edge. The two clocks are timed together.
+Nothing crosses between them through a synchronizer.
+
+Each domain has its own reset input, core_rst_n and cfg_rst_n, each passed through a ``reset_sync``
+of two flip-flops on its own clock that synchronizes both assertion and release. Every flip-flop of
+the domain resets synchronously from that output, so that a reset of one domain reaches the other
+only through timed paths. test_mode bypasses the synchronizers. A domain leaves reset on the second rising edge of its
+clock after its reset input rises, and its ports take a transfer offered in the cycle after that
+edge.
+
+========================  =================================================================
+Reset                     Effect
+========================  =================================================================
+core alone                The subframes in flight are dropped, the queues and the occupancy
+                          records are cleared, both weight buffers become free (weights must be
+                          written again) and the stream stops without ant_last. desc_ready,
+                          wt_ready and ant_valid are low during the reset.
+cfg alone                 The registers return to their defaults (no set enabled) and the AXI
+                          ready signals are low during the reset. The core finishes the
+                          subframes in flight from their snapshots. Core sticky status is not
+                          cleared.
+========================  =================================================================
+
+=========  =========  =======  ==========================================
+Mode       test_mode  scan_en  Clocks
+=========  =========  =======  ==========================================
+func       0          0        core_clk 7.44 ns, cfg_clk 14.88 ns
+shift      1          1        both 40 ns (25 MHz)
+capture    1          0        the functional periods
+=========  =========  =======  ==========================================
+
+Every flip-flop is a scan flip-flop, in eight chains: chain 7 on cfg_clk and chains 0 to 6 on
+core_clk, balanced within 10%, stitched by location. Clock gates (``clock_gate`` on
+sg13g2_slgcp_1, test enable from scan_en) sit on the weight cache halves, the lanes, the mapper's
+mask registers and the configuration snapshots.
+
+Memories
+--------
+
+================  ===============================  ===================================================
+Instance          Macro                            Contents
+================  ===============================  ===================================================
+u_desc_ram        RM_IHPSG13_1P_64x64_c2_bm_bist   half f at words 32 f to 32 f + 31, DCI n header at
+                                                   32 f + 2 n, payload at 32 f + 2 n + 1
+u_coded_ram0, 1   RM_IHPSG13_1P_256x32_c2_bm_bist  RAM f, 16 words a DCI, 8 used at most (240 bits)
+u_grid_ram0 to 3  RM_IHPSG13_1P_256x32_c2_bm_bist  bank b, half f at words 128 f to 128 f + 83
+u_weight_ram0, 1  RM_IHPSG13_1P_256x64_c2_bm_bist  buffer b, word 16 s + 4 p + j holds antennas 2j and
+                                                   2j + 1 of slot s and port p
+================  ===============================  ===================================================
+
+Every macro's read data is captured by a register in its wrapper, with no logic in that cycle,
+because the macros' clock-to-output of 5.1 to 5.3 ns at the slow corner leaves about 1.4 ns of
+the period. A_DLY is tied high and the BIST pins are tied inactive in the wrappers.
+
+Units and their interfaces
+--------------------------
+
+The units talk through the signals below, all on core_clk, all registered at their source unless
+marked. ``valid`` and ``ready`` follow the usual handshake: a transfer takes place on an edge where
+both are high, and valid, once high, stays high with its data until the transfer.
+
+Configuration records use the layout of ``rtl/epdcch_cfg.vh`` (434 bits). subframe_ctrl keeps the
+two snapshots, ``snap_cfg_0`` and ``snap_cfg_1``, with their times ``snap_time_0`` and
+``snap_time_1`` (14 bits, 10 SFN + subframe), and every unit selects the one of its subframe's
+index ``f``.
+
+Job stream from dci_encoder to ereg_mapper (``job_*``). One job per DCI that passed its checks,
+in order, and one end job per subframe after its last DCI. Fields: ``job_end`` (1 for the end
+job), ``job_abort`` (on the end job, the subframe was aborted), ``job_f``, ``job_set``,
+``job_al_code``, ``job_ecce`` (5 bits), ``job_rnti``. The encoder sends a DCI's job once its coded
+RAM slot is written.
+
+Symbol stream from symbol_source to ereg_mapper (``sym_valid``, ``sym_ready``, ``sym_bits[1:0]``).
+symbol_source follows the job stream itself (it sees the same transfers) and produces the scrambled
+symbols of the current DCI in order, as many as the mapper takes. The mapper pulses ``map_dci_done``
+when it has written the DCI's last element, and symbol_source then drops the rest and moves on.
+
+Grid writes from ereg_mapper to scatter_arbiter: ``wr_valid[3:0]``, ``wr_ready[3:0]``, one queue
+per bank, each with ``wr_addr`` (8 bits), ``wr_nibble`` (3 bits) and ``wr_code`` (4 bits). The
+arbiter's queues hold two entries. A precoder read of a bank wins over the queue's head in the same
+cycle, and the head is written on the next cycle, so a conflict costs one cycle.
+
+Precoder reads: ``rd_valid[3:0]``, ``rd_addr`` (8 bits, shared), and the read registers'
+``rd_data`` of each bank. Wrapper read timing: the macro samples the address on edge 0, and the
+wrapper's read register holds the word from edge 1 until its next read. The arbiter never refuses a read.
+
+Drain control: ereg_mapper pulses ``map_done`` with ``map_done_f`` when it has taken the end job of
+subframe f and written all its elements. subframe_ctrl then starts the drain with ``drain_start``
+and ``drain_f``, once the previous drain has ended. The precoder pulses ``drain_done`` after the
+last beat, or at once when the subframe has no slot or was aborted. subframe_ctrl then releases
+index f and the subframe's weight buffer, and clears the grid half's occupancy with
+``occ_clear[1:0]``.
+
+Weights: weight_store reports ``wt_loaded[1:0]`` (buffer holds complete weights, from the write with
+wt_last to the release) to desc_queue, takes ``wt_release[1:0]`` from subframe_ctrl, and serves
+``cache_rd_*`` reads from the precoder (buffer, slot, 16 words, one word a cycle, with the wrapper's read timing).
+
+Sizes and budgets
+-----------------
+
+Memory sizes
+~~~~~~~~~~~~
+
+Every memory is sized by the largest subframe, sixteen DCIs in sixteen PRB pairs.
+
+==============  ==================================================  =========  ================
+Memory          Need                                                Provided   Use
+==============  ==================================================  =========  ================
+Descriptors     2 subframes x 16 DCIs x 2 beats of 64 bits          64 x 64    64 of 64 words
+Coded slot      3 x 32 x ceil(80 / 32) = 288 positions at K = 80    16 words   288 of 512 bits
+Coded RAM       16 slots of 16 words                                256 x 32   144 of 256 words
+Grid bank half  4 slots x 168 elements x 4 bits = 84 words          128 words  84 of 128 words
+Weights         16 slots x 4 ports x 8 antennas, two 28-bit         256 x 64   256 words, 56 of
+                weights a word                                                 64 bits
+==============  ==================================================  =========  ================
+
+The coded slot is sized for the largest circular buffer with its dummy positions, 288 bits in 9
+words. The 240 coded bits that remain when the dummy positions are left out take 8 words.
+
+The largest flop groups are the weight cache (two halves of 4 x 8 x 28 bits, 3,584 flip-flops),
+the two configuration snapshots (2 x 434) and the two occupancy records (2 x 320), 5,092
+flip-flops in all.
+
+Macro area and die
+~~~~~~~~~~~~~~~~~~
+
+==================================  =====  ================  ===========
+Macro                               Count  Size (um)         Area (um2)
+==================================  =====  ================  ===========
+RM_IHPSG13_1P_64x64_c2_bm_bist      1      784.48 x 64.36         50,489
+RM_IHPSG13_1P_256x32_c2_bm_bist     6      416.64 x 118.78       296,931
+RM_IHPSG13_1P_256x64_c2_bm_bist     2      784.48 x 118.78       186,361
+Total                               9                            533,781
+==================================  =====  ================  ===========
+
+The core is a 3:2 rectangle of width W and height H. The keep-out takes W / 5 by H / 4, which is
+5% of the core. The cells, with their scan flip-flops, and the macros fill 53% of the rest:
+
+::
+
+   0.53 x 0.95 x W x H = A_cells + A_macros,   W = 1.5 H
+   H = sqrt((A_cells + A_macros) / (0.53 x 0.95 x 1.5))
+
+A_macros is 533,781 um2. A_cells is the standard-cell area reported by the first synthesis, and
+the die is filled in at RTL freeze, when the outline joins the limits. The macros alone need a
+core of at least 1,261 x 841 um. With an estimated 600,000 um2 of cells (31,000 cells at about 19
+um2 each) the core comes to about 1,840 x 1,225 um. Sign-off's utilisation_pct divides by the whole
+core and reads 0.95 x 53%, about 50%, for the same layout.
+
+Drain and latency
+~~~~~~~~~~~~~~~~~
+
+A full region is 16 PRB pairs of 168 elements, 2,688 elements. Each element takes 8 / LANES
+cycles, and the drain adds about 25 cycles for the first slot's weight-cache load (16 words, data
+one edge after the address) and the five-edge pipeline.
+
+=====  ==================  ===============================  =============
+LANES  Drain (cycles)      Scaled to eight lanes            Goal
+=====  ==================  ===============================  =============
+8      2,688 + 25 = 2,713  2,713                            2,760
+4      5,376 + 25 = 5,401  2,701                            2,760
+=====  ==================  ===============================  =============
+
+The latency runs from the acceptance of a subframe's last descriptor to its last output beat, with
+ant_ready high. The bound is one OFDM symbol, 134.4 MHz x 1 ms / 14 = 9,600 cycles. The worst case
+is 16 DCIs sent back to back at the end of a full 16-pair region with 2,304 QPSK symbols (144
+non-DMRS elements in each pair, more than any configuration reaches, because the control region
+takes at least one symbol).
+
+When descriptors arrive spread out, the mapping of earlier DCIs overlaps the arrival of later
+ones, and only the last DCI's encode and mapping remain after the acceptance. When they arrive
+back to back, the encoder works ahead on the next DCI while the mapper handles the current one, so
+only the first encode is exposed. Either way, one encode of about 100 cycles shows in the latency.
+
+=======  ========  ========  ===================================================
+Step     4 lanes   8 lanes   Basis
+=======  ========  ========  ===================================================
+Intake   32        32        all 32 beats, counted although most of them come
+                             before the acceptance
+Encode   100       100       the one exposed encode
+Mapping  2,650     2,650     2,304 symbols at one a cycle, and about 350 cycles
+                             for the masks of each symbol and DCI
+Drain    5,401     2,713     from the table above
+Total    8,183     5,495
+Margin   1,417     4,105     against 9,600
+=======  ========  ========  ===================================================
+
+The last descriptor waits until every earlier subframe has completed and its weights are loaded.
+No drain of another subframe runs after the acceptance, so the mapping meets no bank conflict and
+the drain starts as soon as the mapping ends.
+
+SRAM timing
+~~~~~~~~~~~
+
+The macros' clock-to-output at the slow corner is 5.1 to 5.3 ns. With the 5% late derate on
+5.3 ns and the 0.22 ns setup uncertainty, 7.44 - 0.22 - 1.05 x 5.3 = 1.65 ns of the period is
+left (1.87 ns at 5.1 ns). That time must cover the wire to the wrapper's read register, the
+register's setup time and the derate on the part of the two clock paths that is not shared.
+Allowing about 0.25 ns for these leaves about 1.4 ns of slack. The read register is therefore
+placed at the macro's pin edge, with no logic ahead of it, and DOUT drives at most 64 fF.
+
+On the input side the address and control setup is under 0.9 ns, so 7.44 - 0.22 - 0.9 = 6.32 ns
+remain for the flip-flop, the logic and the wire ahead of a macro input, before derates.
+
+Hold at the macro inputs is worst at the slow corner, up to 1.04 ns (0.40 ns at the fast corner),
+plus the 0.05 ns hold uncertainty. A launching flip-flop's clock-to-output at the slow corner is
+about 0.4 ns, so about 0.7 ns must be added ahead of each macro input, about one delay cell each.
+The macros have 865 such inputs (address, data, bit mask, MEN, WEN and REN), 137 on the 64x64
+macro, 75 on each 256x32 and 139 on each 256x64. The delay cells take about 0.7 ns of the 6.32 ns
+above at the slow corner. Clocking a macro earlier helps its read path and its input hold by the
+same amount and costs its input setup that amount.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the time that the outside takes of the period, counted from the mean clock arrival at
+the port registers. Every port is registered inside the block, so the rest of the period, less
+the 0.22 ns setup uncertainty, is left for the wire and the register. The ready signals carry
+their interface's budget.
+
+==============  =========================================  ========  =========  ===========
+Interface       Ports                                      Clock     In, out    Left inside
+==============  =========================================  ========  =========  ===========
+Descriptors     desc_valid, desc_first, desc_data in,      core_clk  3.7 ns     3.52 ns
+                desc_ready out
+Weights         wt_valid, wt_last, wt_addr, wt_data in,    core_clk  2.6 ns     4.62 ns
+                wt_ready out
+Antenna stream  ant_ready in, ant_valid, ant_data,         core_clk  3.0 ns     4.22 ns
+                ant_prb, ant_symbol, ant_subcarrier,
+                ant_last out
+AXI4-Lite       s_axi_*                                    cfg_clk   6.7 ns     7.96 ns
+Other ports     test_mode, scan_en, scan_in, scan_out,     either    3.7 ns     3.52 ns
+                core_rst_n, cfg_rst_n                                           (core_clk)
+Scan shift      every port                                 both at   16 ns      23.78 ns
+                                                           40 ns
+==============  =========================================  ========  =========  ===========
+
+The resets are asynchronous, but their path to the first stage of their ``reset_sync`` is timed
+against the catch-all budget like any other input. Every input is driven by sg13g2_buf_4 and every
+output drives 10 fF. Paths between core_clk and cfg_clk get one core_clk period, because every
+cfg_clk edge coincides with a core_clk edge.
