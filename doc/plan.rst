@@ -223,7 +223,11 @@ symbol index l' = 0 to 3 (symbols 5, 6, 12, 13) and m' = 0 to 2, is
 * w(l') the cover code of the port, [+1 +1 +1 +1] for ports 107 and 109 and [+1 -1 +1 -1] for 108
   and 110, read at l' when m' + n_PRB is even and at 3 - l' when it is odd.
 
-DMRS is sent on a port of a slot only where that slot's port bit is set in the occupancy record.
+DMRS is sent on a port of a slot only where that slot's port bit is set in the occupancy record. This
+differs from TS 36.211 section 6.10.3A.1, which sends the DMRS of each of the EPDCCH's ports on
+every PRB pair it is mapped to, only in a distributed set whose surviving elements in a pair all
+fall on one port. That needs several CSI-RS configurations at once, and the block then leaves the
+other port's DMRS out of that pair.
 
 Precoding and drain
 -------------------
