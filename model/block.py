@@ -1,5 +1,6 @@
 # Transaction-level model of the block
 
+import bisect
 import copy
 import random
 from dataclasses import dataclass, field
@@ -17,6 +18,9 @@ AXI_WRITE = 0
 AXI_WAIT_BEATS = 1
 AXI_WAIT_CYCLES = 2
 AXI_RELEASE = 3
+AXI_CFG_RESET = 4
+AXI_CORE_RESET = 5
+AXI_HOLD = 6
 
 # An AXI group that waits for beat N must finish before the drain holding beat N ends,
 # so at least this many beats of that drain must follow beat N.
@@ -67,27 +71,41 @@ def rotate(weight, sign_i, sign_q):
 
 
 def split_axi(records):
-    """Records run before the descriptors are released, and the later groups, each led by a beat wait."""
+    """Records run before the first descriptor release, the hold points, and the later groups.
+
+    Each later group is led by a beat wait and may end with a release of the held descriptors.
+    """
     kinds = [kind for kind, _, _ in records]
+    if AXI_CORE_RESET in kinds:
+        raise ValueError("a core reset inside a case is not modelled")
     if AXI_RELEASE not in kinds:
         before, after = records, []
     else:
         cut = kinds.index(AXI_RELEASE)
         before, after = records[:cut], records[cut + 1:]
-    if any(kind in (AXI_WAIT_BEATS, AXI_RELEASE) for kind, _, _ in before):
+    if any(kind == AXI_WAIT_BEATS for kind, _, _ in before):
         raise ValueError("a beat wait before the descriptor release never ends")
+    holds = [data for kind, _, data in before if kind == AXI_HOLD]
+    if holds != sorted(set(holds)) or (holds and holds[0] == 0):
+        raise ValueError("hold points must be distinct, ascending and after beat 0")
 
     groups = []
     for kind, address, data in after:
-        if kind == AXI_RELEASE:
-            raise ValueError("second descriptor release")
+        if kind == AXI_HOLD:
+            raise ValueError("a hold after the first descriptor release")
         if kind == AXI_WAIT_BEATS:
             groups.append([data, []])
         elif not groups:
             raise TimingDependent("AXI record after the release without a beat wait")
-        elif kind == AXI_WRITE:
-            groups[-1][1].append((address, data))
-    return before, groups
+        elif groups[-1][1] and groups[-1][1][-1][0] == AXI_RELEASE:
+            raise TimingDependent("AXI record after a second release without a beat wait")
+        elif kind in (AXI_WRITE, AXI_CFG_RESET, AXI_RELEASE):
+            groups[-1][1].append((kind, address, data))
+
+    releases = sum(1 for _, actions in groups for kind, _, _ in actions if kind == AXI_RELEASE)
+    if releases != len(holds) or (holds and AXI_RELEASE not in kinds):
+        raise ValueError("every hold point needs its own later release")
+    return before, holds, groups
 
 
 class Block:
@@ -102,6 +120,7 @@ class Block:
         self.completed = 0
         self.mapped = 0
         self.saturations = 0
+        self.released = 0
 
     # Configuration side
 
@@ -124,12 +143,30 @@ class Block:
         return self.cfg.snapshot(time)
 
     def _run_group(self, group, drain_ends, side=None):
-        threshold, writes = group
+        threshold, actions = group
         end = next((end for end in drain_ends if end >= threshold), None)
         if end is not None and end - threshold < COMMIT_MARGIN_BEATS:
             raise TimingDependent(f"AXI group after beat {threshold} may land after its drain ends")
-        for address, data in writes:
-            (side or self.cfg).write(address, data)
+        target = side or self.cfg
+        for kind, address, data in actions:
+            if kind == AXI_WRITE:
+                target.write(address, data)
+            elif kind == AXI_CFG_RESET:
+                target.reset()
+            elif kind == AXI_RELEASE and side is None:
+                self.released += 1
+
+    def _release_segment(self, segment, groups, drain_ends, holds, subframes, per_subframe):
+        """Run the AXI groups up to the release of descriptor segment, which comes before its snapshots."""
+        while self.released < segment:
+            if not groups:
+                raise ValueError(f"descriptor segment {self.released + 1} is never released")
+            group = groups.pop(0)
+            start = holds[self.released]
+            available = sum(beats for record, beats in zip(subframes, per_subframe) if record.end_beat < start)
+            if group[0] > available:
+                raise ValueError(f"AXI wait for beat {group[0]} needs descriptors held before beat {start}")
+            self._run_group(group, drain_ends)
 
     # Encoding and mapping
 
@@ -240,10 +277,12 @@ class Block:
     # Whole case
 
     def run(self, axi_records, weight_records, descriptor_beats):
-        before, groups = split_axi(axi_records)
+        before, holds, groups = split_axi(axi_records)
         for kind, address, data in before:
             if kind == AXI_WRITE:
                 self.cfg.write(address, data)
+            elif kind == AXI_CFG_RESET:
+                self.cfg.reset()
 
         queue = DescriptorQueue()
         for first, word in descriptor_beats:
@@ -264,6 +303,8 @@ class Block:
             buffer = subframe.subframe % 2
             done_beats = sum(per_subframe[:max(0, index - 1)])
             previous_beats = sum(per_subframe)
+            segment = bisect.bisect_right(holds, subframe.first_beat)
+            self._release_segment(segment, groups, drain_ends, holds, queue.subframes, per_subframe)
             pending = self.cfg.pending
             if subframe.aborted and pending and (subframe.time - pending[1]) % cfg.TIME_WRAP < cfg.TIME_HALF:
                 raise TimingDependent("an aborted subframe may or may not take the pending configuration")

@@ -153,6 +153,10 @@ class CfgSide:
     """Register file, pending and active configurations."""
 
     def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """Defaults of a cfg reset, which also clears the commit-rejected bit."""
         self.registers = dict(DEFAULTS)
         self.pending = None
         self.active = DEFAULT_CONFIG

@@ -76,6 +76,8 @@ class Subframe:
     descriptors: list = field(default_factory=list)
     closed: bool = False
     aborted: bool = False
+    first_beat: int = 0
+    end_beat: int = 0
 
     @property
     def subframe(self):
@@ -90,6 +92,7 @@ class DescriptorQueue:
         self.collecting = None
         self.header = None
         self.errors = 0
+        self.position = 0
 
     def _flag(self, bit):
         self.errors |= 1 << bit
@@ -99,6 +102,7 @@ class DescriptorQueue:
             self._header(Header.unpack(word))
         else:
             self._payload(word)
+        self.position += 1
 
     def _header(self, header):
         if self.header is not None:
@@ -109,10 +113,11 @@ class DescriptorQueue:
             return
         if self.collecting is not None and self.collecting.time != header.time:
             self.collecting.aborted = True
+            self.collecting.end_beat = self.position
             self.collecting = None
             self._flag(cfg.ERROR_ABORT)
         if self.collecting is None:
-            self.collecting = Subframe(header.time)
+            self.collecting = Subframe(header.time, first_beat=self.position)
             self.subframes.append(self.collecting)
         self.header = header
 
@@ -123,10 +128,15 @@ class DescriptorQueue:
         header = self.header
         self.header = None
         subframe = self.collecting
+
+        # The snapshot needs a whole descriptor, so the first one counts from its payload
+        if not subframe.descriptors:
+            subframe.first_beat = self.position
         if len(subframe.descriptors) < MAX_DCIS:
             subframe.descriptors.append((header, word))
         else:
             self._flag(cfg.ERROR_OVERFLOW)
         if header.last:
             subframe.closed = True
+            subframe.end_beat = self.position
             self.collecting = None

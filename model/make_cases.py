@@ -4,11 +4,13 @@
 import os
 import sys
 
-from stimulus import Stimulus
+from block import AXI_CFG_RESET, AXI_HOLD, AXI_RELEASE, AXI_WAIT_BEATS
+from stimulus import COMMIT_SETTLE_CYCLES, Stimulus
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CENTRE = range(47, 53)
+WEIGHT_MASK = (1 << 56) - 1
 ALLOWED_PRBS = [prb for prb in range(100) if prb not in CENTRE]
 
 
@@ -277,6 +279,144 @@ def case_empty():
     return stimulus
 
 
+def case_weights_hold():
+    stimulus = Stimulus(1111)
+    set0, set1 = pick_prbs(stimulus, 4, 2)
+    sfn = 345
+    times = [10 * sfn + 0, 10 * sfn + 1, 10 * sfn + 3]
+    stimulus.setup(times[0], 321, 2, 2, [(False, set0, 30), (True, set1, 31)])
+
+    # Subframe 3's writes to buffer 1 queue behind subframe 1, which must drain with its own weights
+    for time in times:
+        stimulus.add_weights(time, 6)
+    first, second = [word for word in stimulus.weights if word[1] >> 8 == 1][:96], stimulus.weights[-96:]
+    if any(old[2] & WEIGHT_MASK == new[2] & WEIGHT_MASK for old, new in zip(first, second)):
+        sys.exit("weights_hold: a buffer 1 word repeats in the second group")
+
+    for time in times:
+        dcis = [(0, level, ecce) for level, ecce in buddy_blocks(stimulus, 16, 3)]
+        dcis += [(1, level, ecce) for level, ecce in buddy_blocks(stimulus, 8, 2)]
+        send_subframe(stimulus, time, dcis)
+    return stimulus
+
+
+def case_frame_wrap():
+    stimulus = Stimulus(1212)
+    set0, set1 = pick_prbs(stimulus, 8, 8)
+
+    # Subframe 5 of SFN 1023, then subframe 5 of SFN 0 on the same weight buffer
+    first = 10 * 1023 + 5
+    second = 5
+    stimulus.setup(first, 250, 4, 1, [(True, set0, 60), (False, set1, 61)])
+    for time in (first, second):
+        stimulus.add_weights(time, 16)
+    full_subframe(stimulus, first)
+    send_subframe(stimulus, second, [(0, 8, 8), (1, 2, 4), (1, 1, 30)])
+    return stimulus
+
+
+def case_after_core_reset():
+    stimulus = Stimulus(1313)
+    set0, set1 = pick_prbs(stimulus, 2, 2)
+    time = 10 * 600 + 2
+    stimulus.setup(time, 42, 1, 2, [(True, set0, 70), (False, set1, 71)])
+    stimulus.add_weights(time, 4)
+
+    # Payload of a header that the core reset dropped
+    stimulus.raw(0, stimulus.rng.getrandbits(64))
+    send_subframe(stimulus, time, [(0, 4, 0), (1, 2, 2), (1, 1, 5)])
+    return stimulus
+
+
+CFG_RESET_BEAT = 100
+
+
+def case_cfg_reset_empty():
+    stimulus = Stimulus(1414)
+    set0, set1 = pick_prbs(stimulus, 2, 2)
+    sets = [(False, set0, 90), (True, set1, 91)]
+    times = [10 * 211 + 4 + i for i in range(4)]
+    plans = [
+        [(0, 4, 0), (1, 2, 0), (1, 1, 4)],
+        [(0, 2, 2), (1, 1, 6)],
+        [(0, 8, 0), (1, 4, 4)],
+        [(0, 1, 3), (1, 2, 2), (0, 4, 4)],
+    ]
+    for time in times:
+        stimulus.add_weights(time, 4)
+    for time, plan in zip(times, plans):
+        send_subframe(stimulus, time, plan)
+
+    # The driver stops before the second subframe, which arrives only after the cfg reset
+    held = 2 * len(plans[0])
+    stimulus.configure(77, 2, 3, sets)
+    stimulus.commit(times[0])
+    stimulus.wait_cycles(COMMIT_SETTLE_CYCLES)
+    stimulus.hold(held)
+    stimulus.release()
+
+    # The commit names the third subframe, so the second keeps the defaults whenever it starts
+    stimulus.wait_beats(CFG_RESET_BEAT)
+    stimulus.cfg_reset()
+    stimulus.configure(77, 2, 3, sets)
+    stimulus.commit(times[2])
+    stimulus.wait_cycles(COMMIT_SETTLE_CYCLES)
+    stimulus.release()
+    return stimulus
+
+
+def cfg_reset_notes(stimulus, result):
+    """Testbench notes for the cfg reset case, with the numbers of the generated files."""
+    first, second, third, fourth = result.subframes
+    held = next(data for kind, _, data in stimulus.axi if kind == AXI_HOLD)
+    kinds = (AXI_WAIT_BEATS, AXI_RELEASE, AXI_CFG_RESET, AXI_HOLD)
+    records = [f"{index}" for index, (kind, _, _) in enumerate(stimulus.axi) if kind in kinds]
+    sfn = first.time // 10
+    return f"""cfg_reset_empty testbench notes
+===============================
+
+This case resets the configuration domain alone while subframe {first.time % 10} of SFN {sfn} drains, and
+sends subframe {second.time % 10} only after the reset. Subframe {second.time % 10} therefore takes the default
+configuration, which enables no set. It completes with no output beats and releases weight buffer
+{second.time % 2}, and subframe {fourth.time % 10} then loads that buffer with its own weights and drains normally.
+
+Sequence
+--------
+
+The AXI records (axi.memh records {", ".join(records[:-1])} and {records[-1]}, counted from 0) place the reset for
+you. You only need to carry out the record kinds as the case format defines them.
+
+1. The configuration is written and committed for subframe {first.time % 10}. A kind-6 record holds the
+   descriptor driver before descriptor beat {held}, the header of subframe {second.time % 10}, and a kind-3
+   record releases the driver. It sends the {held // 2} descriptors of subframe {first.time % 10} and stops.
+2. A kind-1 record waits for output beat {CFG_RESET_BEAT} of the {first.beats} beats of subframe {first.time % 10}.
+   The kind-4 record then pulses cfg_rst_n while that drain runs. The drain must go on from its
+   snapshot and the case's expected beats do not change.
+3. The configuration is written again, starting in the first cycle after the cfg domain leaves
+   reset, and committed for subframe {third.time % 10}. After a wait of {COMMIT_SETTLE_CYCLES} core cycles a kind-3
+   record releases the descriptor driver, which sends subframes {second.time % 10}, {third.time % 10} and {fourth.time % 10}.
+
+The reset can fall anywhere between output beat {CFG_RESET_BEAT} of subframe {first.time % 10} and the release of
+descriptor beat {held}. Within that window the outcome does not depend on timing, because subframe
+{second.time % 10} takes its snapshot only after the release, and its time is before the committed time.
+
+Results
+-------
+
+==========  ============  ==============================================
+Subframe    Output beats  Configuration
+==========  ============  ==============================================
+{first.time % 10:<10d}  {first.beats:<12d}  first commit
+{second.time % 10:<10d}  {second.beats:<12d}  defaults after the cfg reset, every DCI skipped
+{third.time % 10:<10d}  {third.beats:<12d}  second commit
+{fourth.time % 10:<10d}  {fourth.beats:<12d}  second commit, weight buffer {fourth.time % 2} after the release
+==========  ============  ==============================================
+
+The ERROR register ends at {result.error:#05x}, with the skipped-set and empty-subframe bits from subframe
+{second.time % 10}, and COUNT ends at {result.count:#010x}.
+"""
+
+
 CASE_BUILDERS = [
     ("workload", case_workload),
     ("al_sweep", case_al_sweep),
@@ -288,9 +428,14 @@ CASE_BUILDERS = [
     ("commit_skip", case_commit_skip),
     ("errors", case_errors),
     ("empty", case_empty),
+    ("weights_hold", case_weights_hold),
+    ("frame_wrap", case_frame_wrap),
+    ("after_core_reset", case_after_core_reset),
+    ("cfg_reset_empty", case_cfg_reset_empty),
 ]
 
-EXPECTED_ERRORS = {"errors": 0x2FF, "empty": 0x108}
+EXPECTED_ERRORS = {"errors": 0x2FF, "empty": 0x108, "after_core_reset": 0x002, "cfg_reset_empty": 0x108}
+NOTES = {"cfg_reset_empty": cfg_reset_notes}
 
 
 def main():
@@ -308,9 +453,12 @@ def main():
             sys.exit("workload: no DMRS sum saturates")
 
         stimulus.write(os.path.join(CASES, name), result)
+        if name in NOTES:
+            with open(os.path.join(CASES, name, "bench_notes.rst"), "w") as handle:
+                handle.write(NOTES[name](stimulus, result))
         total += len(result.beats)
         times = " ".join(f"{record.time}:{record.beats}" for record in result.subframes)
-        print(f"{name:14s} {len(result.beats):6d} beats  error {result.error:#05x}  "
+        print(f"{name:16s} {len(result.beats):6d} beats  error {result.error:#05x}  "
               f"count {result.count:#010x}  subframes {times}")
     print(f"{total} beats in {len(CASE_BUILDERS)} cases ({total / 2688:.1f} full subframes)")
 

@@ -3,7 +3,8 @@
 import random
 
 import config as cfg
-from block import AXI_RELEASE, AXI_WAIT_BEATS, AXI_WAIT_CYCLES, AXI_WRITE, Block
+from block import (AXI_CFG_RESET, AXI_HOLD, AXI_RELEASE, AXI_WAIT_BEATS, AXI_WAIT_CYCLES, AXI_WRITE,
+                   Block)
 from descriptors import LEVELS, Header, pack_payload
 from memh import write_case
 from weights import WEIGHT_MAX, WEIGHT_MIN, pack_weight_word, weight_address
@@ -59,6 +60,13 @@ class Stimulus:
 
     def wait_beats(self, beats):
         self.axi.append((AXI_WAIT_BEATS, 0, beats))
+
+    def hold(self, beat):
+        """Stop the descriptor driver before descriptor beat, until the next release."""
+        self.axi.append((AXI_HOLD, 0, beat))
+
+    def cfg_reset(self):
+        self.axi.append((AXI_CFG_RESET, 0, 0))
 
     def setup(self, time, *args, **kwargs):
         """Initial configuration, committed for time, then the descriptor release."""

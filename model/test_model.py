@@ -3,7 +3,7 @@
 import sys
 
 import config as cfg
-from block import rotate, saturate
+from block import TimingDependent, rotate, saturate
 from coding import (attach_crc, circular_buffer, conv_encode, crc16_parity, rate_match,
                     subblock_interleave)
 from config import Config, SetConfig
@@ -241,6 +241,37 @@ def test_zero_rule_with_stale_grid():
     assert len(slot0) == 168 and all(beat[4] == 0 for beat in slot0)
     assert any(beat[4] for beat in first.beats[:168])
     assert first.count == 3 | 4 << 16 and first.error == 0
+
+
+def test_cfg_reset_between_held_subframes():
+    # The second subframe is held until after the cfg reset, so it runs on the defaults
+    stimulus = Stimulus(5)
+    sets = [(False, (20, 30, 40, 60), 11), None]
+    stimulus.configure(1, 2, 2, sets)
+    stimulus.commit(200)
+    stimulus.hold(2)
+    stimulus.release()
+    stimulus.wait_beats(1)
+    stimulus.cfg_reset()
+    stimulus.configure(1, 2, 2, sets)
+    stimulus.commit(202)
+    stimulus.release()
+    for time in (200, 201, 202):
+        stimulus.add_weights(time, 4)
+    for time in (200, 201, 202):
+        stimulus.dci(time, 0, 1, 0, last=True)
+    result = stimulus.run()
+    assert [record.beats for record in result.subframes] == [672, 0, 672]
+    assert result.error == 1 << cfg.ERROR_SKIP_SET | 1 << cfg.ERROR_EMPTY
+
+    # A write after the second release races with the held subframe's snapshot
+    stimulus.axi.append((0, cfg.REG_CSI, 0))
+    try:
+        stimulus.run()
+    except TimingDependent:
+        pass
+    else:
+        raise AssertionError("write after the second release accepted")
 
 
 def main():
