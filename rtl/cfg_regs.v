@@ -219,6 +219,7 @@ module cfg_regs (
   reg [`CFG_WIDTH-1:0] record_base;
   integer m;
   integer i;
+  integer fill;
 
   always @* begin
     record_base = {`CFG_WIDTH{1'b0}};
@@ -442,11 +443,18 @@ module cfg_regs (
           index0 <= index0 + {3'd0, take0};
           index1 <= index1 + {3'd0, take1};
           slot   <= slot + 5'd1;
-          pending[`SLOT_BASE(slot[3:0]) +: `SLOT_WIDTH] <= {prb_taken, idx_taken[2:0], take1, 1'b1};
-          if (take0)
-            pending[`SET_BASE(0) + `SET_SLOT_LSB(index0[2:0]) +: 4] <= slot[3:0];
-          else
-            pending[`SET_BASE(1) + `SET_SLOT_LSB(index1[2:0]) +: 4] <= slot[3:0];
+
+          // Write the slot entry and the set's slot field at constant positions, because a
+          // variable part-select on the left was read differently by the two front ends.
+          for (fill = 0; fill < 16; fill = fill + 1)
+            if (slot[3:0] == fill[3:0])
+              pending[`SLOT_BASE(fill) +: `SLOT_WIDTH] <= {prb_taken, idx_taken[2:0], take1, 1'b1};
+          for (fill = 0; fill < 8; fill = fill + 1) begin
+            if (take0 && index0[2:0] == fill[2:0])
+              pending[`SET_BASE(0) + `SET_SLOT_LSB(fill) +: 4] <= slot[3:0];
+            if (!take0 && index1[2:0] == fill[2:0])
+              pending[`SET_BASE(1) + `SET_SLOT_LSB(fill) +: 4] <= slot[3:0];
+          end
         end
       end
 
