@@ -1,0 +1,118 @@
+# Chalawan-EPDCCH build
+
+include flow/config.mk
+
+export TECH_DIR RUN_DIR LANES RTL_FILES RTL_INCLUDE
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE_FILES := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) \
+  $(TECH_DIR)/kit.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/layers.tcl $(TECH_DIR)/rc.tcl
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(shell sed -n 's/^set kit_macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/kit.tcl 2>/dev/null)
+
+.PHONY: all tech synth floorplan pdn global_place place ci-flow ci \
+  check-floorplan check-floorplan-bad check-sdc signoff-early clean
+
+all: place
+
+# Run a stage unless its stamp holds the md5 of its inputs and settings
+# Arguments: name, folder, input files, settings, output file, command.
+define stage
+	@mkdir -p $(2)
+	@key=$$(cat $(3) | md5sum | cut -c1-32)-$$(echo '$(4)' | md5sum | cut -c1-32); \
+	stamp=$(2)/$(1).md5; \
+	if [ -f $(5) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log $(2)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ( $(6) ) > $(2)/$(1).log 2>&1; then \
+	    echo $$key > $$stamp; \
+	    grep -h -E '^(synth|floorplan|timing|scan|place|tech|image):' $(2)/$(1).log || true; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 20 $(2)/$(1).log; \
+	    echo "$(1): FAILED after $$(( $$(date +%s) - start )) s"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# Generate the technology set-up
+tech:
+	$(call stage,tech,$(TECH_DIR),flow/tech.tcl flow/settings.tcl $(KIT_FILES),$(FLOW_HOME) $(PDK_ROOT),$(TECH_DIR)/cells.tcl,\
+	  openroad -no_init -no_splash -exit flow/tech.tcl)
+
+# Synthesize
+synth: tech
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
+	$(call stage,synth,$(RUN_DIR),flow/synth.tcl flow/abc_delay.script flow/settings.tcl $(TECH_DIR)/kit.tcl \
+	  $(TECH_DIR)/cells.tcl $(RTL_FILES) $(wildcard $(RTL_INCLUDE)/*.vh),LANES=$(LANES) $(RTL_FILES),$(RUN_DIR)/synth.v,\
+	  yosys -c flow/synth.tcl)
+
+# Floorplan with scan replacement
+floorplan: synth
+	$(call stage,floorplan,$(RUN_DIR),flow/floorplan.tcl $(STAGE_FILES) $(RUN_DIR)/synth.v,THREADS=$(THREADS),\
+	  $(RUN_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+pdn: floorplan
+	$(call stage,pdn,$(RUN_DIR),flow/pdn.tcl $(STAGE_FILES) $(RUN_DIR)/2_floorplan.odb,THREADS=$(THREADS),\
+	  $(RUN_DIR)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+# Global placement and scan stitching
+global_place: pdn
+	$(call stage,global_place,$(RUN_DIR),flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_FILES) $(RUN_DIR)/3_pdn.odb,\
+	  THREADS=$(THREADS),$(RUN_DIR)/4_1_global.odb,$(OPENROAD) flow/global_place.tcl)
+
+# Repair, detailed placement and a picture
+place: global_place
+	$(call stage,place,$(RUN_DIR),flow/place.tcl flow/layout_image.py $(STAGE_FILES) $(RUN_DIR)/4_1_global.odb,\
+	  THREADS=$(THREADS),$(RUN_DIR)/4_place.png,$(OPENROAD) flow/place.tcl && \
+	  klayout -zz -r flow/layout_image.py -rd def_file=$(RUN_DIR)/4_place.def -rd "lef_files=$(IMAGE_LEFS)" \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd image=$(RUN_DIR)/4_place.png)
+
+# Check that every SDC name matched something
+check-sdc:
+	@if grep -h -E 'WARNING STA-[0-9]+.*(not found|no valid objects|matches nothing)' $(RUN_DIR)/floorplan.log $(RUN_DIR)/global_place.log; then \
+	  echo "check-sdc: the constraints name objects that do not exist"; exit 1; \
+	fi
+	@echo "check-sdc: every constraint matched"
+
+# Hold the placed design to the floorplan and scan targets
+# The check reads the detailed placement where it is newer than the global one.
+CHECK_ODB ?= $(shell if [ $(RUN_DIR)/4_place.odb -nt $(RUN_DIR)/4_1_global.odb ]; then echo $(RUN_DIR)/4_place.odb; \
+  else echo $(RUN_DIR)/4_1_global.odb; fi)
+check-floorplan:
+	SETTINGS=flow/settings.tcl FLOORPLAN_ODB=$(RUN_DIR)/2_floorplan.odb PLACED_ODB=$(CHECK_ODB) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Show the check failing on settings with a port group on the wrong edge
+check-floorplan-bad:
+	@if SETTINGS=tests/cases/floorplan_wrong_pin_side.tcl FLOORPLAN_ODB=$(RUN_DIR)/2_floorplan.odb \
+	  PLACED_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(RUN_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed on a wrong pin side"; exit 1; \
+	fi
+	@grep -q 'FAIL .* off the east edge' $(RUN_DIR)/check_floorplan_bad.log || \
+	  { tail -n 5 $(RUN_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: failed for another cause"; exit 1; }
+	@grep 'FAIL' $(RUN_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the wrong pin side, as it must"
+
+# Run the flow through global placement, as CI does
+ci-flow: global_place check-sdc
+	$(MAKE) check-floorplan CHECK_ODB=$(RUN_DIR)/4_1_global.odb
+
+# Check constraints on the placed database
+signoff-early: global_place
+	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/4_1_global.odb
+
+# Run the landing checks
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(RUN_DIR) $(TECH_DIR)
