@@ -3,7 +3,7 @@
 `include "epdcch_cfg.vh"
 
 module epdcch #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire         core_clk,
   input  wire         cfg_clk,
