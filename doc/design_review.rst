@@ -7,8 +7,9 @@ corners, the clock and power plans, and the block's own hazards. Only faults tha
 with a failing case were reported, and the plan was then fixed. Rows 1 to 12 come from the review
 of the first plan and rows 13 to 18 from a second review of the fixed plan. Each fix below is the
 rule that the specification now states, so where a later row changed an earlier fix, the earlier
-row points to it. The testbench and the flow scripts do not exist yet, so every test and run in
-the last column is planned.
+row points to it. The last column names the testbench run (``+test=NAME``) or the flow step that
+covers the case. Every named bench run passes on the RTL of run r02. An entry marked planned has
+no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,8 @@ the last column is planned.
        symbols only at occupied EREG positions outside the control region, CRS and CSI-RS, and
        DMRS only on occupied ports. A grid word holds eight elements, so that a half fits its
        bank.
-     - slot_reuse against the reference model, on RTL and on the netlist started from random
-       memory contents (planned)
+     - slot_reuse against the reference model on the RTL; on the netlist from random memory
+       contents (planned, gate simulation)
    * - 2
      - A mapper that walks ECCE by ECCE puts the first six symbols of a localized DCI with
        aggregation level 2 on the wrong elements. Walking one position a cycle, two distributed
@@ -40,7 +41,7 @@ the last column is planned.
        PRB pairs in ascending order, then subcarrier). A membership mask per symbol and a priority
        search give one element a cycle, and E is counted from the same masks.
      - al_sweep for every aggregation level, localized and distributed, against the model, and
-       the latency of workload (planned)
+       the latency of workload (7,454 cycles at four lanes)
    * - 3
      - At four lanes a full subframe queued behind another full subframe ends about 13,500 cycles
        after its last descriptor, beyond the bound of 9,600.
@@ -48,14 +49,14 @@ the last column is planned.
      - The last descriptor of a subframe is accepted only when every earlier subframe has
        completed and its weight buffer is loaded (row 15). The latency counts from that
        acceptance.
-     - two_full, which prints the latency (planned)
+     - two_full, which prints the latency (7,478 cycles at four lanes)
    * - 4
      - With five to seven lanes every element needs two passes. Six lanes drain a full region in
        5,386 cycles, which is 4,040 when scaled to eight lanes against the goal of 2,760.
      - high
      - LANES takes 4 or 8, and elaboration stops on any other value.
-     - first synthesis at both values in the run table, and the drain figure of workload
-       (planned)
+     - first synthesis at both values (run r01), and the drain figure of workload (5,375
+       cycles at four lanes)
    * - 5
      - An eight-antenna cell with eight-port CSI-RS configuration 0 gets four QPSK symbols of a
        localized level 2 candidate added onto its CSI-RS, and E comes out as 108 where the
@@ -63,7 +64,7 @@ the last column is planned.
      - medium
      - The CSI register holds a bitmap over the sixteen four-port configurations and a subframe
        mask. The mapper, the count of E and the drain skip those elements.
-     - csi_rs against the model (planned)
+     - slot_reuse, which also runs the csi_rs case, against the model
    * - 6
      - While ant_ready is low in subframe 4's drain, the beamforming unit writes subframe 6's
        weights into buffer 0, and slots 6 to 15 of subframe 4 leave with the wrong weights.
@@ -71,7 +72,7 @@ the last column is planned.
      - The buffer is the subframe number modulo two, and a loaded buffer refuses writes with
        wt_ready low until its subframe's last beat. The loaded flags are status bits. Row 15
        gives the current rule for when a buffer becomes loaded.
-     - weights_ahead together with backpressure (planned)
+     - weights_ahead, with ant_ready held low during the first drain, and backpressure
    * - 7
      - A commit that changes set 1 retakes the single snapshot while subframe 4 drains. Its slots
        6 and 7 leave with new PRB tags and DMRS, and 672 elements are never sent.
@@ -79,7 +80,7 @@ the last column is planned.
      - Each subframe in flight has its own snapshot, taken when the encoder takes up its first
        descriptor and held until it completes. The commit names the time from which the new
        configuration applies (row 17).
-     - commit_drain (planned)
+     - commit, which runs the commit_drain and commit_skip cases
    * - 8
      - Seventeen descriptors for one subframe, or a lost last flag, fill the descriptor half and
        block the descriptor port until reset.
@@ -87,7 +88,7 @@ the last column is planned.
      - Descriptors beyond the sixteenth are dropped with the overflow bit set. A DCI that fails a
        check (set, level, ECCE range, overlap, length) is skipped with its own error bit. Row 18
        gives the rule for closing a subframe.
-     - errors (planned)
+     - errors
    * - 9
      - cfg_rst_n falls just before the edge on which the core takes a snapshot. The core gets a
        mix of old and default configuration bits, some possibly metastable. Sign-off does not
@@ -95,7 +96,7 @@ the last column is planned.
      - medium
      - The registers that the other domain reads reset synchronously on their own clock. Row 14
        replaced this with a synchronous reset of every flip-flop.
-     - reset_at_snapshot (planned). Sign-off does not check this crossing.
+     - reset_at_snapshot. Sign-off does not check this crossing.
    * - 10
      - Macro input hold is worst at the slow corner, up to 1.04 ns on the data and mask pins of
        the 256x64 macro against 0.40 ns at the fast corner. A hold repair aimed at the fast
@@ -112,22 +113,22 @@ the last column is planned.
      - None. The key is a ceiling of twice the estimate, because synthesis settings alone move
        the count by half. The size is held by choosing the value of LANES nearest 31,000 cells
        at the first synthesis.
-     - first synthesis in the run table (planned)
+     - first synthesis (run r01): 42,198 cells at four lanes, 36% over the estimate
    * - 12
      - The 53% utilization over the core less the keep-out reads about 50% in sign-off's
        utilisation_pct for the same layout.
      - low
      - The specification states that 53% is taken over the core less the keep-out, as the
        project's floorplan check measures it. Sign-off's figure is 0.95 times that.
-     - CI floorplan check (planned)
+     - the floorplan check of CI (``make check-floorplan``)
    * - 13
      - A core reset falls between the header and the payload of a descriptor. The port then takes
        the payload as a header, and every later descriptor is misframed.
      - high
      - desc_first marks the header beat. After a core reset, and whenever a beat arrives out of
        order, beats are discarded until a header arrives, and the framing bit is set.
-     - core_reset with the reset between the two beats, and errors for beats out of order
-       (planned)
+     - core_reset, whose case after the reset starts with a lone payload beat, and errors for
+       beats out of order
    * - 14
      - Under row 9's fix only the registers that the other domain reads reset synchronously.
        cfg_rst_n falling just before a cfg_clk edge clears part of the logic that feeds them
@@ -137,7 +138,7 @@ the last column is planned.
      - Each reset_sync synchronizes assertion as well as release, with two flip-flops that have
        no asynchronous clear. Every flip-flop of the domain resets synchronously from its output.
      - core_reset, cfg_reset and reset_at_snapshot, and the four-state simulation after reset
-       (planned). Sign-off does not check this crossing.
+       (``scripts/xcheck``). Sign-off does not check this crossing.
    * - 15
      - Subframe 1's weights are written into buffer 1. While subframe 1's last descriptor is
        still held, subframe 3's weights overwrite them, because the buffer becomes busy only when
@@ -146,14 +147,14 @@ the last column is planned.
      - wt_last marks the last write of a buffer's weights. From that write until its subframe's
        last beat the buffer is loaded and refuses writes. The last descriptor of a subframe is
        accepted only when its buffer is loaded.
-     - weights_ahead (planned)
+     - weights_ahead and backpressure, which run the weights_hold case (subframes 0, 1 and 3)
    * - 16
      - A subframe whose snapshot enables no set sends no output beat, so its weight buffer is
        never released and later subframes of the same parity wait indefinitely.
      - high
      - Such a subframe completes as soon as its descriptors are processed. It releases its
        buffers, sends no beats and sets the empty-subframe bit.
-     - errors and empty (planned)
+     - errors, which runs the empty case, and cfg_reset, which runs cfg_reset_empty
    * - 17
      - A commit names only a subframe number. Named in subframe 3 for subframe 5 of the next
        frame, it takes effect ten subframes early, and if the named subframe carries no
@@ -162,7 +163,7 @@ the last column is planned.
      - The header and the commit carry the 10-bit SFN. A subframe at time t takes the pending
        configuration when (t - t_commit) mod 10240 is below 5120, that is, from the named time
        onward.
-     - commit_drain and commit_skip (planned)
+     - commit, which runs commit_skip, and two_full, which runs frame_wrap across the SFN wrap
    * - 18
      - A subframe closed at its sixteenth descriptor, or at a descriptor with another subframe
        number, without its last flag either waits for the next subframe's first descriptor and
@@ -172,7 +173,8 @@ the last column is planned.
      - A subframe closes only at its last flag. Descriptors beyond the sixteenth are dropped
        until the flag arrives. A header with another time aborts the unfinished subframe and sets
        the abort bit.
-     - errors (planned)
+     - errors, and two_full with frame_wrap (sixteen DCIs in subframe 5, then subframe 5 of the
+       next frame)
 
 The first review also recomputed the memory sizes and address maps, the macro area, the pin
 counts on each edge, the registered SRAM read, the five-edge pipeline, the port budgets, the

@@ -33,12 +33,28 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# Start the flow through global placement beside the function checks
+echo "=== flow: make ci-flow in the background, log build/ci/flow.log"
+flow_start=$SECONDS
+make ci-flow > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
+# Wait for the flow and count it as a step
+flow_done() {
+  wait "$flow_pid"
+  local status=$?
+  grep -E '^(synth|floorplan|timing|scan|place|tech|check|global_place|pdn)' build/ci/flow.log | tail -n 30
+  echo "flow ran for $((SECONDS - flow_start)) s"
+  [ "$status" -eq 0 ] || tail -n 30 build/ci/flow.log
+  return "$status"
+}
+
 step model python3 model/test_model.py
 step cases_fresh bash -c 'python3 model/make_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases'
 step xcheck scripts/xcheck
-step function signoff_step build/ci/function.log run signoff/epdcch.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/function
-step flow make ci-flow
-step early signoff_step build/ci/early.log run signoff/epdcch.toml --early build/epdcch/place.odb --out build/ci/early
+step function signoff_step build/ci/function.log run signoff/epdcch.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function -j 6
+step flow flow_done
+step early signoff_step build/ci/early.log run signoff/epdcch.toml --early build/epdcch/4_1_global.odb --out build/ci/early
 step floorplan make check-floorplan
 step floorplan_catches make check-floorplan-bad
 

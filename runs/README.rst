@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at the slow corner unless
+the column says otherwise. WNS and TNS are setup figures in ns. A dash marks a figure that the
+stage does not produce.
+
+=====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
+Run    Commit    Stage reached      Lanes        WNS       TNS       Hold WNS  Overflow  DRC    Cell area um2
+=====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
+r01    cd9dd81   synthesis          8 and 4      -         -         -         -         -      769,000 / 720,143
+r02    34bc5ce   placement          4            +0.158    0         -         -         -      982,801
+=====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
+
+r02's WNS is without the placement stage's 0.3 ns margin. With it, WNS is -0.142 ns.
