@@ -1,0 +1,87 @@
+# Chalawan-EPDCCH
+
+Chalawan-EPDCCH is the EPDCCH transmit assembler and precoder of an LTE base-station baseband for
+one 20 MHz carrier with eight antennas. It takes DCI descriptors from the scheduler, attaches the
+RNTI-masked CRC, convolutionally encodes, rate matches, scrambles and QPSK-maps each DCI, places
+the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes every element onto
+eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
+SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
+
+![placed layout](runs/img/r02_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and chip integration starts from
+[doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The design is **not signed off**. The RTL passes every bench run, coverage and mutants, and the
+full-size block is placed with its timing met at the slow corner before the clock tree. The clock
+tree, routing, finishing and a whole sign-off run are the next work. RTL freeze has not been
+declared.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | bench workload, 34bc5ce |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | bench, 34bc5ce |
+| Synthesized cells | planned 31,000, ceiling 62,000 | 41,844 (38,090 less buffers and ties) | r02, 34bc5ce |
+| Line and branch coverage | at least 90% | 99.5% and 98.7% | signoff coverage, 34bc5ce |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants, 34bc5ce |
+| Utilization (core less keep-out) | 53% at the floorplan | 52.97% | r02, 34bc5ce |
+| Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.158 ns (-0.142 ns with the 0.3 ns stage margin) | r02, 34bc5ce |
+| core_clk setup and hold, all modes, slow and fast corners, extracted | no violation | not run yet | |
+| Static IR drop per rail | at most 2.5% | not run yet | |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | not run yet | |
+| Routed WNS against post-CTS WNS | moves by less than the margin, at most 0.3 ns | not run yet | |
+| DRC and LVS | clean | not run yet | |
+
+Open items with their figures are listed in [signoff/pending](signoff/pending), and the run
+records are in [runs/](runs/README.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off, configured in
+`signoff/epdcch.toml`), Yosys with its built-in `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the flow
+platform in `$FLOW_HOME`. No other kit is used.
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs `make ci`: the reference model's own checks, a check that the committed test cases are
+what the model generates, the four-state check after reset, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on
+the placed database, and the floorplan and scan check (also once on a bad input, which must fail).
+It ends with a line `N passed, N failed`.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make synth` | synthesized netlist in `build/epdcch/synth.v` |
+| `make place` | floorplan, power grid, placement with scan chains, `build/epdcch/4_place.odb` |
+| `make ci-flow` | the flow through global placement, as CI runs it |
+| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `scripts/run_bench.sh` | every bench run in Verilator, for local work |
+| `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
+
+Stages rerun when the content of their inputs changes. `THREADS` (default 4) pins OpenROAD's
+thread count, so that runs repeat exactly. `LANES` selects 4 (the design's value) or 8 for
+trials in their own build folder. `build/` may be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the reference model and the case generator |
+| `tests/cases/` | generated test cases and the floorplan check's bad input |
+| `constraints/` | SDC for the func, shift and capture modes |
+| `flow/` | one script per flow stage and the technology set-up generator |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and run records |
