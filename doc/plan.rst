@@ -261,8 +261,9 @@ edge 5. At four lanes the upper antennas' sums go straight into the output regis
 arrive by edge 5.
 
 Weight cache. The precoder holds the weights of the slot it drains and of the next slot in two
-flop halves of 4 x 8 x 28 bits, and loads the next half from the weight RAM (16 words) while the
-current slot drains.
+flop halves of 4 x 8 x 30 bits, and loads the next half from the weight RAM (16 words) while the
+current slot drains. Each weight is stored as the 15-bit difference WI - WQ and sum WI + WQ, which
+are formed as its word enters the next half, so the lanes only select, swap and invert them.
 
 Configuration and commit
 ------------------------
@@ -430,8 +431,8 @@ Weights         16 slots x 4 ports x 8 antennas, two 28-bit         256 x 64   2
 The coded slot is sized for the largest circular buffer with its dummy positions, 288 bits in 9
 words. The 240 coded bits that remain when the dummy positions are left out take 8 words.
 
-The largest flop groups are the weight cache (two halves of 4 x 8 x 28 bits, 3,584 flip-flops),
-the two configuration snapshots (2 x 434) and the two occupancy records (2 x 320), 5,092
+The largest flop groups are the weight cache (two halves of 4 x 8 x 30 bits, 1,920 flip-flops),
+the two configuration snapshots (2 x 434) and the two occupancy records (2 x 320), 3,428
 flip-flops in all.
 
 Macro area and die

@@ -579,8 +579,9 @@ module precoder #(
   // The next half fills as a shift register and the current half copies it at a slot change. The copy
   // happens on the edge that brings the slot's first element into stage 2, because stage 3 still uses
   // the old weights for the previous element on that edge.
-  reg  [16*56-1:0] cache_next;
-  reg  [16*56-1:0] cache_current;
+  reg  [16*60-1:0] cache_next;
+  reg  [16*60-1:0] cache_current;
+  wire [59:0]      cache_word;
   reg  [4:0]       next_count;
   reg              load_active;
   reg  [3:0]       load_slot_index;
@@ -593,6 +594,26 @@ module precoder #(
   assign switch = elem_adv && s1_valid && s1_slot_first;
   assign start_load = (drain_state == D_LOAD) || (switch && !s0_last_slot);
   assign next_full = next_count[4];
+
+  // Store each weight as WI - WQ and WI + WQ
+  // The lanes would otherwise form these in edge 3 behind the weight select. Here four adders serve
+  // every weight as its word enters.
+  function [29:0] sum_difference;
+    input [27:0] weight;
+    reg   [14:0] w_i;
+    reg   [14:0] w_q;
+    reg   [14:0] sum;
+    reg   [14:0] diff;
+    begin
+      w_i = {weight[13], weight[13:0]};
+      w_q = {weight[27], weight[27:14]};
+      sum = w_i + w_q;
+      diff = w_i - w_q;
+      sum_difference = {sum, diff};
+    end
+  endfunction
+
+  assign cache_word = {sum_difference(wr_cache_data[55:28]), sum_difference(wr_cache_data[27:0])};
 
   clock_gate u_gate_next (
     .clk         (clk),
@@ -610,14 +631,14 @@ module precoder #(
 
   always @(posedge next_clk) begin
     if (!rst_n)
-      cache_next <= {16*56{1'b0}};
+      cache_next <= {16*60{1'b0}};
     else
-      cache_next <= {wr_cache_data, cache_next[16*56-1:56]};
+      cache_next <= {cache_word, cache_next[16*60-1:60]};
   end
 
   always @(posedge current_clk) begin
     if (!rst_n)
-      cache_current <= {16*56{1'b0}};
+      cache_current <= {16*60{1'b0}};
     else
       cache_current <= cache_next;
   end
@@ -679,12 +700,12 @@ module precoder #(
 
   generate
     for (g = 0; g < LANES; g = g + 1) begin : g_lane
-      wire [PASSES*4*28-1:0] lane_weights;
+      wire [PASSES*4*30-1:0] lane_weights;
       wire [PASSES*32-1:0]   result;
       genvar p;
 
       for (p = 0; p < PASSES * 4; p = p + 1) begin : g_weight
-        assign lane_weights[28*p +: 28] = cache_current[28*(8*(p % 4) + g + LANES*(p / 4)) +: 28];
+        assign lane_weights[30*p +: 30] = cache_current[30*(8*(p % 4) + g + LANES*(p / 4)) +: 30];
       end
 
       precoder_lane #(.PASSES(PASSES)) u_lane (

@@ -18,7 +18,7 @@ module precoder_lane #(
   input  wire                     neg_q1,
   input  wire                     use1,
 
-  input  wire [PASSES*4*28-1:0]   weights,
+  input  wire [PASSES*4*30-1:0]   weights,
 
   output wire [PASSES*32-1:0]     result
 );
@@ -33,25 +33,21 @@ module precoder_lane #(
   );
 
   // Rotate one weight by a QPSK sign pair
-  // W (sI + j sQ) is (WI - WQ) + j (WI + WQ) turned by a multiple of 90 degrees, so the lane forms the
-  // sum and difference once and only swaps and negates them. A negation is stored as the inverted
-  // value plus a carry that the sum stage adds.
+  // W (sI + j sQ) is (WI - WQ) + j (WI + WQ) turned by a multiple of 90 degrees. The cache holds the
+  // difference and the sum of each weight, so the lane only swaps and negates them. A negation is
+  // stored as the inverted value plus a carry that the sum stage adds.
   function [31:0] rotate;
-    input [27:0] weight;
+    input [29:0] weight;
     input        neg_i;
     input        neg_q;
     input        use_term;
-    reg   [14:0] w_i;
-    reg   [14:0] w_q;
     reg   [14:0] sum;
     reg   [14:0] diff;
     reg   [14:0] val_i;
     reg   [14:0] val_q;
     begin
-      w_i = {weight[13], weight[13:0]};
-      w_q = {weight[27], weight[27:14]};
-      sum = w_i + w_q;
-      diff = w_i - w_q;
+      diff = weight[14:0];
+      sum = weight[29:15];
       val_i = (neg_i ^ neg_q) ? sum : diff;
       val_q = (neg_i ^ neg_q) ? diff : sum;
       if (use_term)
@@ -115,8 +111,8 @@ module precoder_lane #(
   wire        pass;
   wire [2:0]  index0;
   wire [2:0]  index1;
-  wire [27:0] weight0;
-  wire [27:0] weight1;
+  wire [29:0] weight0;
+  wire [29:0] weight1;
 
   generate
     if (PASSES == 2) begin : g_two
@@ -138,18 +134,18 @@ module precoder_lane #(
   assign index0 = {pass, term_port0};
   assign index1 = {pass, term_port1};
 
-  reg [27:0] weight0_select;
-  reg [27:0] weight1_select;
+  reg [29:0] weight0_select;
+  reg [29:0] weight1_select;
   integer    n;
 
   always @* begin
-    weight0_select = 28'd0;
-    weight1_select = 28'd0;
+    weight0_select = 30'd0;
+    weight1_select = 30'd0;
     for (n = 0; n < PASSES * 4; n = n + 1) begin
       if (index0 == n[2:0])
-        weight0_select = weight0_select | weights[28*n +: 28];
+        weight0_select = weight0_select | weights[30*n +: 30];
       if (index1 == n[2:0])
-        weight1_select = weight1_select | weights[28*n +: 28];
+        weight1_select = weight1_select | weights[30*n +: 30];
     end
   end
 
