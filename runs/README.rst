@@ -10,6 +10,8 @@ Run    Commit    Stage reached      Lanes        WNS       TNS       Hold WNS  O
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 r01    cd9dd81   synthesis          8 and 4      -         -         -         -         -      769,000 / 720,143
 r02    34bc5ce   placement          4            +0.158    0         -         -         -      982,801
+r03    953d6f6   placement          4            +0.282    0         -         -         -      972,598
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
-r02's WNS is without the placement stage's 0.3 ns margin. With it, WNS is -0.142 ns.
+Placement WNS is given without the placement stage's 0.3 ns margin. With it, r02 has -0.142 ns and
+r03 -0.018 ns.
