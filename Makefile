@@ -11,7 +11,7 @@ STAGE_FILES := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) \
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(shell sed -n 's/^set kit_macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/kit.tcl 2>/dev/null)
 
-.PHONY: all tech synth floorplan pdn global_place place ci-flow ci \
+.PHONY: all tech synth floorplan pdn global_place place cts grt drt eco finish views signoff ci-flow ci \
   check-floorplan check-floorplan-bad check-sdc signoff-early clean
 
 all: place
@@ -30,7 +30,7 @@ define stage
 	  start=$$(date +%s); \
 	  if ( $(6) ) > $(2)/$(1).log 2>&1; then \
 	    echo $$key > $$stamp; \
-	    grep -h -E '^(synth|floorplan|timing|scan|place|tech|image):' $(2)/$(1).log || true; \
+	    grep -h -E '^(synth|floorplan|timing|scan|place|tech|image|clock|cts|global_route|route|eco|finish|gds|views):' $(2)/$(1).log || true; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    tail -n 20 $(2)/$(1).log; \
@@ -75,6 +75,63 @@ place: global_place
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd image=$(RUN_DIR)/4_place.png)
 
+# Clock tree, setup and hold repair
+cts: place
+	$(call stage,cts,$(RUN_DIR),flow/cts.tcl flow/backend.tcl scripts/clock_report.tcl $(STAGE_FILES) $(RUN_DIR)/4_place.odb,\
+	  THREADS=$(THREADS),$(RUN_DIR)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+# Global routing and antenna repair
+grt: cts
+	$(call stage,global_route,$(RUN_DIR),flow/global_route.tcl flow/backend.tcl $(STAGE_FILES) $(TECH_DIR)/routing.tcl \
+	  $(RUN_DIR)/5_cts.odb,THREADS=$(THREADS),$(RUN_DIR)/6_grt.odb,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing and extraction
+drt: grt
+	$(call stage,detailed_route,$(RUN_DIR),flow/detailed_route.tcl flow/backend.tcl flow/extract.tcl $(STAGE_FILES) \
+	  $(RUN_DIR)/6_grt.odb,ROUTE_THREADS=$(ROUTE_THREADS),$(RUN_DIR)/7_route.odb,\
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detailed_route.tcl)
+
+# Timing ECO on the routed database
+eco: drt
+	$(call stage,eco,$(RUN_DIR),flow/eco.tcl flow/backend.tcl $(STAGE_FILES) $(RUN_DIR)/7_route.odb \
+	  $(RUN_DIR)/route_spef/slow.spef $(RUN_DIR)/route_spef/fast.spef,ROUTE_THREADS=$(ROUTE_THREADS),$(RUN_DIR)/8_eco.odb,\
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
+
+# Fill, final database, netlists, extraction, GDS and a picture
+FINAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(shell sed -n 's/^set kit_macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/kit.tcl 2>/dev/null)
+FINAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(shell sed -n '/^set macro_masters {/,/^}/p' flow/settings.tcl | grep -o 'RM_[A-Za-z0-9_]*'),\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+finish: eco
+	$(call stage,finish,$(RUN_DIR),flow/finish.tcl flow/backend.tcl flow/extract.tcl scripts/clock_report.tcl \
+	  scripts/stream_gds.py flow/layout_image.py $(STAGE_FILES) $(RUN_DIR)/8_eco.odb,THREADS=$(THREADS) $(FINAL_GDS),\
+	  $(RUN_DIR)/final.gds,$(OPENROAD) flow/finish.tcl && \
+	  klayout -zz -r scripts/stream_gds.py -rd def_file=$(RUN_DIR)/final.def -rd "lef_files=$(FINAL_LEFS)" \
+	    -rd "gds_files=$(FINAL_GDS)" -rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    -rd design=$(DESIGN) -rd output=$(RUN_DIR)/final.gds && \
+	  klayout -zz -r flow/layout_image.py -rd def_file=$(RUN_DIR)/final.def -rd "lef_files=$(FINAL_LEFS)" \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd image=$(RUN_DIR)/final.png)
+
+# Hand-off views, each timing view in a session of its own
+# With several corners loaded, a view takes the slow corner's clock-to-output, which would hide hold at the top.
+VIEW_DIR := $(RUN_DIR)/views
+views: finish
+	$(call stage,views,$(RUN_DIR),flow/views.tcl $(STAGE_FILES) $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds,THREADS=$(THREADS),\
+	  $(VIEW_DIR)/$(DESIGN)_fast.lib,\
+	  mkdir -p $(VIEW_DIR) && \
+	  for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
+	  VIEW_CORNER=typ VIEW_SDC=1 $(OPENROAD) flow/views.tcl && \
+	  cp $(RUN_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds && cp $(RUN_DIR)/final.lef $(VIEW_DIR)/$(DESIGN).lef && \
+	  cp $(RUN_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v && \
+	  for corner in slow typ fast; do cp $(RUN_DIR)/spef/$$corner.spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef || exit 1; done && \
+	  ls $(VIEW_DIR))
+
+# Run the flow to GDS and sign off
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+
 # Check that every SDC name matched something
 check-sdc:
 	@if grep -h -E 'WARNING STA-[0-9]+.*(not found|no valid objects|matches nothing)' $(RUN_DIR)/floorplan.log $(RUN_DIR)/global_place.log; then \
@@ -116,3 +173,9 @@ ci:
 
 clean:
 	rm -rf $(RUN_DIR) $(TECH_DIR)
+
+# Shift a pattern through every scan chain
+SCAN_ODB ?= $(RUN_DIR)/4_place.odb
+.PHONY: scan-shift
+scan-shift:
+	SCAN_ODB=$(SCAN_ODB) bash scripts/scan_shift

@@ -3,6 +3,8 @@
 DESIGN := epdcch
 LANES ?= 4
 THREADS ?= 4
+# Detailed routing is most of the run and scales with threads
+ROUTE_THREADS ?= 8
 
 # Kit and flow platform, read in place
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -1,0 +1,135 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/backend.tcl
+
+set ::clock_tree_built 1
+open_stage 7_route
+hold_scan_enable_at_launch
+set_stage_dont_use $cells_hold_cells
+set block [ord::get_db_block]
+file mkdir $run_dir/reports
+
+# Annotate the routed wires
+# The detailed-route stage extracted them after saving its database.
+foreach corner {slow fast} {
+  read_spef -corner $corner $run_dir/route_spef/$corner.spef
+}
+
+# Count what is left to repair
+proc violations {} {
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns, %d slew, capacitance and fanout violations" $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+report_hold "eco, before repair,"
+set repair [violations]
+
+# Record every cell and the pins on every net
+proc layout_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set record net [$net getName] [lsort $pins]
+  }
+  return $record
+}
+
+if {$repair} {
+  set before [layout_record]
+
+  # Repair on the routed parasitics with incremental global routing
+  # Hold repair stops at 0.02 ns here: the wires are real, and each delay cell costs a reroute.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use $cells_hold_cells
+  repair_timing -hold -hold_margin 0.02
+  set_stage_dont_use $cells_hold_cells
+  connect_supplies
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Remove the wires of every net whose pins changed or moved
+  set after [layout_record]
+  set moved {}
+  dict for {name entry} [dict get $after inst] {
+    if {![dict exists $before inst $name] || [dict get $before inst $name] ne $entry} {
+      dict set moved $name 1
+    }
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      lappend changed $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: [dict size $moved] cells added, resized or moved, [llength $changed] nets to route again"
+  global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
+
+  # Route the changed nets
+  detailed_route \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max \
+    -output_drc $run_dir/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  check_antennas -report_file $run_dir/reports/eco_antennas.rpt
+} else {
+  puts "eco: nothing to repair"
+}
+
+# Count the router's markers
+set markers 0
+if {$repair && [file exists $run_dir/reports/eco_drc.rpt]} {
+  set in [open $run_dir/reports/eco_drc.rpt]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $in
+}
+puts "eco: $markers DRC markers after routing"
+
+save_stage 8_eco
+if {$markers} {
+  stage_fail "$markers DRC markers after the ECO"
+}

@@ -1,0 +1,59 @@
+# Global routing
+
+source flow/common.tcl
+source flow/backend.tcl
+
+# Setup margin at global routing
+# The router's guides fix the layers, and detailed routing adds detours and vias to them: 0.1 ns
+# joins the setup uncertainty.
+set ::clock_tree_built 1
+set ::stage_setup_margin 0.1
+
+open_stage 5_cts
+hold_scan_enable_at_launch
+set block [ord::get_db_block]
+file mkdir $run_dir/reports
+
+# Route signals and clocks on Metal2 to Metal5
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+source $tech_dir/routing.tcl
+
+# Route globally
+# The stage stops on any overflow, and the congestion report names the crowded tiles.
+global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_setup "global route, before repair, $::stage_setup_margin ns margin,"
+report_hold "global route, before repair,"
+
+# Repair slew, capacitance and hold on the routed wires
+# Setup is left alone here: global-route parasitics read pessimistic against extraction on this kit.
+global_route -start_incremental
+repair_design
+unset_dont_use $cells_hold_cells
+repair_timing -hold -hold_margin 0.05
+set_stage_dont_use $cells_hold_cells
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $run_dir/reports/grt_incremental_congestion.rpt
+
+# Repair antennas
+# Diodes are placed beside the gates of long nets and the router mends the guides around them.
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+connect_supplies
+check_antennas -report_file $run_dir/reports/grt_antennas.rpt
+check_placement
+
+# Report timing with global-route parasitics
+estimate_parasitics -global_routing
+lassign [report_setup "global route, $::stage_setup_margin ns margin,"] wns tns
+report_hold "global route,"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $run_dir/reports/grt_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} > $run_dir/reports/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $run_dir/reports/grt_electrical.txt
+set ::stage_setup_margin 0.0
+read_tree_constraints
+estimate_parasitics -global_routing
+stage_summary global_route $run_dir/reports/grt_summary.txt [list overflow 0]
+
+save_stage 6_grt

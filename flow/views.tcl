@@ -1,0 +1,37 @@
+# Timing view of one corner
+
+source flow/common.tcl
+
+set corner $::env(VIEW_CORNER)
+set view_dir $run_dir/views
+file mkdir $view_dir
+
+# Read the finished block at this corner alone
+read_db $run_dir/final.odb
+foreach lib $kit_libs($corner) {
+  read_liberty $lib
+}
+
+# Leave the port drivers out of a timing view
+# write_timing_model would count the clock port's driving cell into every arc, and the top drives the ports itself.
+set write_constraints [expr {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC)}]
+if {!$write_constraints} {
+  foreach command {::sta::set_driving_cell ::set_driving_cell} {
+    rename $command {}
+    proc $command {args} {}
+  }
+}
+
+# Read the functional constraints with the built tree
+set ::clock_tree_built 1
+read_spef $run_dir/spef/$corner.spef
+read_sdc constraints/func.sdc
+
+# Write the constraints as timed, or the view
+if {$write_constraints} {
+  write_sdc $view_dir/$design_name.sdc
+  puts "views: wrote $view_dir/$design_name.sdc"
+  exit
+}
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $view_dir/${design_name}_$corner.lib
+puts "views: wrote $view_dir/${design_name}_$corner.lib"
