@@ -1435,6 +1435,8 @@ module epdcch_tb;
 
   // Assert one reset at a chosen offset from the first descriptor
   task automatic test_reset_at_snapshot(input string name);
+    int later [0:7];
+    int offset;
     int span;
     int old_seen;
     int default_seen;
@@ -1446,8 +1448,19 @@ module epdcch_tb;
     old_seen = 0;
     default_seen = 0;
 
+    // Reach into encoding, mapping and the drain after the snapshot edge
+    later[0] = 24;
+    later[1] = 48;
+    later[2] = 96;
+    later[3] = 160;
+    later[4] = 240;
+    later[5] = 400;
+    later[6] = 600;
+    later[7] = 900;
+
     // Sweep the cfg reset
-    for (int offset = 0; offset < span; offset++) begin
+    for (int step = 0; step < span + 8; step++) begin
+      offset = (step < span) ? step : later[step - span];
       reset_both();
       load_case(name);
       if (n_closing != 1)
@@ -1519,7 +1532,8 @@ module epdcch_tb;
       $display("NOTE: the cfg reset sweep did not cross the snapshot edge");
 
     // Sweep the core reset
-    for (int offset = 0; offset < span; offset++) begin
+    for (int step = 0; step < span + 8; step++) begin
+      offset = (step < span) ? step : later[step - span];
       reset_both();
       load_case(name);
       start_case(0);
@@ -1538,6 +1552,10 @@ module epdcch_tb;
         core_step();
       drivers_abort = 1'b0;
       core_step(6);
+      beats = 0;
+      in_drain = 1'b0;
+      last_desc_seen = 1'b0;
+      header_last = 1'b0;
 
       // Resend the whole subframe from the first cycle after the reset
       core_rst_n = 1'b1;
@@ -1553,6 +1571,83 @@ module epdcch_tb;
       $display("[%0d] %s: core reset %0d cycles after the first header: subframe resent and matched", core_cycle,
                name, offset);
     end
+  endtask
+
+  // Offer a second request while the first response is held back
+  task automatic test_outstanding();
+    logic [31:0] data [0:1];
+    int taken;
+    int answered;
+    int ticks;
+
+    // Read ID and then CELL with rready low for a while
+    cfg_step();
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    taken = 0;
+    answered = 0;
+    ticks = 0;
+    while (answered < 2) begin
+      @(posedge cfg_clk);
+      if (s_arvalid && s_arready)
+        taken++;
+      if (s_rvalid && s_rready) begin
+        data[answered] = s_rdata;
+        answered++;
+      end
+      #(skew_ns);
+      if (taken >= 1)
+        s_axi_araddr = REG_CELL;
+      s_axi_arvalid = (taken < 2);
+      ticks++;
+      s_axi_rready = (ticks >= 6);
+      if (ticks > AXI_TIMEOUT)
+        fatal("two reads in flight never completed");
+    end
+    s_axi_rready = 1'b0;
+    if (data[0] != ID_VALUE || data[1] != CELL_DEFAULT)
+      fail($sformatf("reads of ID and CELL with the first response held back returned 0x%08h and 0x%08h", data[0],
+                     data[1]));
+
+    // Write CSI and then SET1_PRB_B with bready low for a while
+    cfg_step();
+    s_axi_awaddr = REG_CSI;
+    s_axi_wdata = 32'h0000_1234;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    taken = 0;
+    answered = 0;
+    ticks = 0;
+    while (answered < 2) begin
+      @(posedge cfg_clk);
+      if (s_awvalid && s_awready)
+        taken++;
+      if (s_wvalid && s_wready)
+        taken += 16;
+      if (s_bvalid && s_bready)
+        answered++;
+      #(skew_ns);
+      if (taken % 16 >= 1) begin
+        s_axi_awaddr = REG_SET1_PRB_B;
+        s_axi_awvalid = (taken % 16 < 2);
+      end
+      if (taken / 16 >= 1) begin
+        s_axi_wdata = 32'h0102_0304;
+        s_axi_wvalid = (taken / 16 < 2);
+      end
+      ticks++;
+      s_axi_bready = (ticks >= 6);
+      if (ticks > AXI_TIMEOUT)
+        fatal("two writes in flight never completed");
+    end
+    s_axi_bready = 1'b0;
+    expect_reg(REG_CSI, 32'h0000_1234, 32'hFFFF_FFFF, "CSI written with its response held back");
+    expect_reg(REG_SET1_PRB_B, 32'h0102_0304, 32'hFFFF_FFFF, "SET1_PRB_B written behind it");
+    write_reg(REG_CSI, 32'h0);
+    write_reg(REG_SET1_PRB_B, 32'h0);
   endtask
 
   // Commit a configuration and return COMMIT_STAT once validated
@@ -1697,6 +1792,8 @@ module epdcch_tb;
     expect_reg(REG_CELL, CELL_DEFAULT, 32'hFFFF_FFFF, "CELL after writes outside the table");
     expect_reg(REG_SET0, 32'h0, 32'hFFFF_FFFF, "SET0 after writes outside the table");
     $display("[%0d] registers: read-only registers and unused addresses checked", core_cycle);
+    test_outstanding();
+    $display("[%0d] registers: requests offered behind held responses checked", core_cycle);
 
     // Check commit validation
     cell_value = 32'h0000_2205;
