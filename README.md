@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![placed layout](runs/img/r02_place.png)
+![placed layout](runs/img/r03_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -22,13 +22,13 @@ declared.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | bench workload, 34bc5ce |
-| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | bench, 34bc5ce |
-| Synthesized cells | planned 31,000, ceiling 62,000 | 41,844 (38,090 less buffers and ties) | r02, 34bc5ce |
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | bench workload, 323ad8c |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | bench, 323ad8c |
+| Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (36,911 less buffers and ties) | r03, 953d6f6 |
 | Line and branch coverage | at least 90% | 99.5% and 98.7% | signoff coverage, 34bc5ce |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants, 34bc5ce |
-| Utilization (core less keep-out) | 53% at the floorplan | 52.97% | r02, 34bc5ce |
-| Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.158 ns (-0.142 ns with the 0.3 ns stage margin) | r02, 34bc5ce |
+| Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
+| Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.282 ns (-0.018 ns with the 0.3 ns stage margin) | r03, 953d6f6 |
 | core_clk setup and hold, all modes, slow and fast corners, extracted | no violation | not run yet | |
 | Static IR drop per rail | at most 2.5% | not run yet | |
 | Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | not run yet | |
