@@ -1328,8 +1328,54 @@ module epdcch_tb;
     launch_ready(READY_HIGH);
   endtask
 
+  // Reset the core while a last header waits in the descriptor input register
+  task automatic test_reset_held_header();
+    logic [63:0] header;
+    logic [31:0] value;
+
+    case_name = "held_header";
+    header = 64'h0;
+    header[31:25] = 7'd8;
+    header[46] = 1'b1;
+
+    // Hold a last header while no weight buffer is loaded
+    send_desc(1'b1, header);
+    for (int i = 0; i < 32; i++) begin
+      core_step();
+      if (desc_ready) begin
+        fail("desc_ready high behind a last header whose weights are not loaded");
+        break;
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0, 32'h0000_0003, "STATUS with a last header held");
+
+    // Drop it with a core reset
+    $display("[%0d] %s: core_rst_n asserted with a last header held in the input register", core_cycle, case_name);
+    core_rst_n = 1'b0;
+    core_step(6);
+    core_rst_n = 1'b1;
+    core_step(3);
+    if (!desc_ready)
+      fail("desc_ready low in the first cycle after the core reset, with nothing sent");
+
+    // Check that the dropped header left no beat behind
+    core_step(16);
+    if (!desc_ready)
+      fail("desc_ready low 16 cycles after the core reset, with nothing sent");
+    read_reg(REG_ERROR, value);
+    if ((value & ERROR_CORE) != 32'h0)
+      fail($sformatf("ERROR reads 0x%03h after a core reset that dropped a held header, expected no core bit",
+                     value & ERROR_CORE));
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset that dropped a held header");
+    expect_reg(REG_COUNT, 32'h0, 32'hFFFF_FFFF, "COUNT after a core reset that dropped a held header");
+    $display("[%0d] %s: the core reset dropped the held header without a trace", core_cycle, case_name);
+  endtask
+
   // Pulse the core reset during a drain and between two descriptor beats
   task automatic test_core_reset(input string first_case, input string second_case, input string third_case);
+    // Drop a held last header
+    test_reset_held_header();
+
     // Run the first case into its last drain
     load_case(first_case);
     start_case(0);
