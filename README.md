@@ -25,8 +25,8 @@ declared.
 | Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | bench workload, 323ad8c |
 | Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | bench, 323ad8c |
 | Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (36,911 less buffers and ties) | r03, 953d6f6 |
-| Line and branch coverage | at least 90% | 99.5% and 98.7% | signoff coverage, 34bc5ce |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants, 34bc5ce |
+| Line and branch coverage | at least 90% | 99.5% and 98.7% | signoff coverage, 323ad8c |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, 639e81e |
 | Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
 | Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.282 ns (-0.018 ns with the 0.3 ns stage margin) | r03, 953d6f6 |
 | core_clk setup and hold, all modes, slow and fast corners, extracted | no violation | not run yet | |
