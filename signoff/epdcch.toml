@@ -1,6 +1,6 @@
 # Chalawan-EPDCCH sign-off configuration
 
-include = "signoff/epdcch.limits.toml"
+include = ["signoff/epdcch.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, with aligned rising edges.
