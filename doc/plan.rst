@@ -461,6 +461,16 @@ core of at least 1,261 x 841 um. With an estimated 600,000 um2 of cells (31,000 
 um2 each) the core comes to about 1,840 x 1,225 um. Sign-off's utilisation_pct divides by the whole
 core and reads 0.95 x 53%, about 50%, for the same layout.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 953d6f6, with LANES 4. Its synthesis with scan flip-flops gives
+A_cells = 904,464 um2, so the formula above asks for a core of about 2,856,000 um2. On the
+cells' grid that is a core of 2,073.60 x 1,375.92 um (from 11.52, 11.34 to 2,085.12, 1,387.26 um)
+in a die of 2,096.64 x 1,398.60 um, at 52.99% of the core less the keep-out. This outline is the
+one that joins the limits. A later change of the RTL needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
 Drain and latency
 ~~~~~~~~~~~~~~~~~
 
