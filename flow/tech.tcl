@@ -167,8 +167,15 @@ puts $out "set_global_routing_layer_adjustment Metal3 0.5"
 puts $out "set_global_routing_layer_adjustment Metal4-Metal5 0.15"
 close $out
 
-# Copy per-layer RC from the platform's correlation
-set rc_source [need_file $platform/setRC.tcl]
+# Copy per-layer RC from the fit to this block's extraction, else from the platform's correlation
+# The fit replaces only the estimates that stages make before routing. Extraction and sign-off still read
+# the kit's own rules, so the fit removes nothing from the kit.
+set rc_fit flow/rc_fit.tcl
+if {[file readable $rc_fit]} {
+  set rc_source $rc_fit
+} else {
+  set rc_source [need_file $platform/setRC.tcl]
+}
 set in [open $rc_source]
 set rc_lines {}
 while {[gets $in line] >= 0} {
@@ -182,8 +189,12 @@ if {[llength $rc_lines] < 8} {
 }
 set out [open $tech_dir/rc.tcl w]
 puts $out "# Layer RC"
-puts $out "# Taken from the flow platform's correlation until a fit to extraction on this block replaces this file."
-puts $out "# Metal1 carries a token capacitance there because its fitted value came out negative."
+if {$rc_source eq $rc_fit} {
+  puts $out "# Fitted to OpenRCX extraction of this block, from $rc_fit, by corner."
+} else {
+  puts $out "# Taken from the flow platform's correlation until a fit to extraction on this block replaces this file."
+  puts $out "# Metal1 carries a token capacitance there because its fitted value came out negative."
+}
 foreach line $rc_lines {
   puts $out $line
 }
