@@ -91,11 +91,14 @@ drt: grt
 	  $(RUN_DIR)/6_grt.odb,ROUTE_THREADS=$(ROUTE_THREADS),$(RUN_DIR)/7_route.odb,\
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detailed_route.tcl)
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in two rounds
+# The second round repairs what the first round's own buffers and reroutes left, and runs when nothing is left.
+ECO_RUN = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
 eco: drt
-	$(call stage,eco,$(RUN_DIR),flow/eco.tcl flow/backend.tcl $(STAGE_FILES) $(RUN_DIR)/7_route.odb \
+	$(call stage,eco,$(RUN_DIR),flow/eco.tcl flow/backend.tcl flow/extract.tcl $(STAGE_FILES) $(RUN_DIR)/7_route.odb \
 	  $(RUN_DIR)/route_spef/slow.spef $(RUN_DIR)/route_spef/fast.spef,ROUTE_THREADS=$(ROUTE_THREADS),$(RUN_DIR)/8_eco.odb,\
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
+	  ECO_FROM=7_route ECO_FROM_SPEF=route_spef ECO_TO=8_eco_1 ECO_TO_SPEF=eco_1_spef $(ECO_RUN) && \
+	  ECO_FROM=8_eco_1 ECO_FROM_SPEF=eco_1_spef ECO_TO=8_eco ECO_TO_SPEF=eco_spef $(ECO_RUN))
 
 # Fill, final database, netlists, extraction, GDS and a picture
 FINAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -179,3 +182,67 @@ SCAN_ODB ?= $(RUN_DIR)/4_place.odb
 .PHONY: scan-shift
 scan-shift:
 	SCAN_ODB=$(SCAN_ODB) bash scripts/scan_shift
+
+# Layer RC fit to extraction, correlation and stage margins on the routed block
+# The technology set-up takes flow/rc_fit.tcl in place of the platform's layer RC, so a new fit reruns the flow.
+KIT_FILES += $(wildcard flow/rc_fit.tcl)
+ROUTED_DB ?= $(firstword $(wildcard $(RUN_DIR)/final.odb $(RUN_DIR)/8_eco.odb) $(RUN_DIR)/7_route.odb)
+MARGIN_ROUTE_DB ?= $(RUN_DIR)/7_route.odb
+RC_FIT_OUTPUT ?= flow/rc_fit.tcl
+RC_FIT_DIR := $(RUN_DIR)/rc_fit
+CORRELATION_CAP_SCALE ?= 1.0
+CORRELATION_DIR ?= $(RUN_DIR)/correlation
+CORRELATION_SUMMARY ?= $(RUN_DIR)/correlation.txt
+export ROUTED_DB RC_FIT_OUTPUT RC_FIT_DIR CORRELATION_CAP_SCALE CORRELATION_DIR CORRELATION_SUMMARY
+
+.PHONY: rc-fit correlation correlation-bad margins
+
+# Fit layer RC to OpenRCX on the routed database
+rc-fit:
+	@mkdir -p $(RC_FIT_DIR)
+	@echo "rc-fit: fitting on $(ROUTED_DB), log $(RC_FIT_DIR)/rc_fit.log"
+	@if RC_FIT_DB=$(ROUTED_DB) $(OPENROAD) scripts/rc_fit.tcl > $(RC_FIT_DIR)/rc_fit.log 2>&1; then \
+	  grep -v -E '^\[(INFO|WARNING)' $(RC_FIT_DIR)/rc_fit.log; \
+	else \
+	  tail -n 20 $(RC_FIT_DIR)/rc_fit.log; echo "rc-fit: FAILED"; exit 1; \
+	fi
+
+# Compare the placement estimate with extraction on long nets and on the worst setup paths
+correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	@rm -f $(CORRELATION_SUMMARY)
+	@echo "correlation: log $(CORRELATION_DIR)/correlation.log"
+	@$(OPENROAD) scripts/correlation.tcl > $(CORRELATION_DIR)/correlation.log 2>&1; status=$$?; \
+	if [ -f $(CORRELATION_SUMMARY) ]; then cat $(CORRELATION_SUMMARY); else tail -n 20 $(CORRELATION_DIR)/correlation.log; fi; \
+	if [ $$status -ne 0 ]; then echo "correlation: FAILED"; exit 1; fi
+
+# Show the correlation failing on an estimate with half as much capacitance again
+correlation-bad:
+	@mkdir -p $(RUN_DIR)
+	@if $(MAKE) --no-print-directory correlation CORRELATION_CAP_SCALE=1.5 CORRELATION_DIR=$(RUN_DIR)/correlation_bad \
+	  CORRELATION_SUMMARY=$(RUN_DIR)/correlation_bad.txt > $(RUN_DIR)/correlation_bad.log 2>&1; then \
+	  cat $(RUN_DIR)/correlation_bad.log; echo "correlation-bad: the check passed on a scaled estimate"; exit 1; \
+	fi
+	@grep -q '^nets over 100 um within 10% .*FAIL$$' $(RUN_DIR)/correlation_bad.log || \
+	  { tail -n 20 $(RUN_DIR)/correlation_bad.log; echo "correlation-bad: failed for another cause"; exit 1; }
+	@grep -E '(PASS|FAIL)$$' $(RUN_DIR)/correlation_bad.log
+	@echo "correlation-bad: the check failed on capacitance scaled by 1.5, as it must"
+
+# Compare routed, extracted core_clk setup with the clock tree stage and its margin
+margins:
+	@mkdir -p $(RUN_DIR)/margins
+	@rm -f $(RUN_DIR)/margins/cts.txt $(RUN_DIR)/margins.txt
+	@echo "margins: logs $(RUN_DIR)/margins/cts.log and route.log"
+	@export MARGIN_DIR=$(RUN_DIR)/margins MARGIN_CTS_DB=$(RUN_DIR)/5_cts.odb MARGIN_ROUTE_DB=$(MARGIN_ROUTE_DB) \
+	  MARGIN_SUMMARY=$(RUN_DIR)/margins.txt; \
+	MARGIN_STAGE=cts $(OPENROAD) scripts/margins.tcl > $(RUN_DIR)/margins/cts.log 2>&1 && \
+	  MARGIN_STAGE=route $(OPENROAD) scripts/margins.tcl > $(RUN_DIR)/margins/route.log 2>&1; status=$$?; \
+	if [ -f $(RUN_DIR)/margins.txt ]; then cat $(RUN_DIR)/margins.txt; else tail -n 20 $(RUN_DIR)/margins/*.log; fi; \
+	if [ $$status -ne 0 ]; then echo "margins: FAILED"; exit 1; fi
+
+# Write the supply feed points for static IR drop, from the power grid
+FEED_PITCH_UM ?= 100
+.PHONY: power-sources
+power-sources: pdn
+	POWER_ODB=$(RUN_DIR)/3_pdn.odb POWER_SOURCES=signoff/power_sources.toml FEED_PITCH_UM=$(FEED_PITCH_UM) \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl

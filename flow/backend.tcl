@@ -59,17 +59,23 @@ proc stage_summary {stage path {extra {}}} {
   puts $report [format "cell_area_um2 %.0f" $cell_area]
   puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]]
 
-  # Sum routed wire length
+  # Sum routed wire length by layer
   set routed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set routed [expr {$routed + [$wire getLength]}]
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
     }
   }
-  if {$routed > 0} {
-    puts $report [format "wire_length_um %.0f" [expr {double($routed) / $dbu}]]
+  if {$routed} {
+    sta::redirect_string_begin
+    report_wire_length -net * -detailed_route -summary
+    set total 0.0
+    foreach {- layer length} [regexp -all -inline {(Metal\d)\s+([0-9.]+)um} [sta::redirect_string_end]] {
+      puts $report [format "wire_length_%s_um %.0f" $layer $length]
+      set total [expr {$total + $length}]
+    }
+    puts $report [format "wire_length_um %.0f" $total]
   }
   foreach {name value} $extra {
     puts $report "$name $value"

@@ -10,10 +10,9 @@ hold_scan_enable_at_launch
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 
-# Route along the global guides
+# Route along the global guides on Metal2 to Metal5
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 detailed_route \
-  -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max \
   -output_drc $run_dir/reports/drt_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

@@ -2,18 +2,26 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source flow/extract.tcl
+
+# Pick the round's input and output
+# Each round starts from the previous round's database and its extracted parasitics.
+set from_stage $::env(ECO_FROM)
+set from_spef $run_dir/$::env(ECO_FROM_SPEF)
+set to_stage $::env(ECO_TO)
+set to_spef $run_dir/$::env(ECO_TO_SPEF)
 
 set ::clock_tree_built 1
-open_stage 7_route
+open_stage $from_stage
 hold_scan_enable_at_launch
 set_stage_dont_use $cells_hold_cells
 set block [ord::get_db_block]
 file mkdir $run_dir/reports
 
 # Annotate the routed wires
-# The detailed-route stage extracted them after saving its database.
+# The stage before extracted them after saving its database.
 foreach corner {slow fast} {
-  read_spef -corner $corner $run_dir/route_spef/$corner.spef
+  read_spef -corner $corner $from_spef/$corner.spef
 }
 
 # Count what is left to repair
@@ -50,6 +58,8 @@ if {$repair} {
 
   # Repair on the routed parasitics with incremental global routing
   # Hold repair stops at 0.02 ns here: the wires are real, and each delay cell costs a reroute.
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  source $tech_dir/routing.tcl
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100
@@ -102,24 +112,23 @@ if {$repair} {
     }
   }
   puts "eco: [dict size $moved] cells added, resized or moved, [llength $changed] nets to route again"
-  global_route -end_incremental -congestion_report_file $run_dir/reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $run_dir/reports/${to_stage}_congestion.rpt
 
-  # Route the changed nets
+  # Route the changed nets on Metal2 to Metal5
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
   detailed_route \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $signal_layer_max \
-    -output_drc $run_dir/reports/eco_drc.rpt \
+    -output_drc $run_dir/reports/${to_stage}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-  check_antennas -report_file $run_dir/reports/eco_antennas.rpt
+  check_antennas -report_file $run_dir/reports/${to_stage}_antennas.rpt
 } else {
   puts "eco: nothing to repair"
 }
 
 # Count the router's markers
 set markers 0
-if {$repair && [file exists $run_dir/reports/eco_drc.rpt]} {
-  set in [open $run_dir/reports/eco_drc.rpt]
+if {$repair && [file exists $run_dir/reports/${to_stage}_drc.rpt]} {
+  set in [open $run_dir/reports/${to_stage}_drc.rpt]
   foreach line [split [read $in] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr markers
@@ -129,7 +138,23 @@ if {$repair && [file exists $run_dir/reports/eco_drc.rpt]} {
 }
 puts "eco: $markers DRC markers after routing"
 
-save_stage 8_eco
+save_stage $to_stage
 if {$markers} {
   stage_fail "$markers DRC markers after the ECO"
 }
+
+# Extract the repaired wires and report both corners
+# Without a repair the round passes its input's parasitics on.
+if {$repair} {
+  extract_corners $to_spef
+} else {
+  file mkdir $to_spef
+  foreach corner {typ slow fast} {
+    file copy -force $from_spef/$corner.spef $to_spef/$corner.spef
+  }
+}
+report_setup "eco, extracted,"
+report_hold "eco, extracted,"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $run_dir/reports/${to_stage}_endpoints.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $run_dir/reports/${to_stage}_hold_endpoints.txt
+stage_summary eco $run_dir/reports/${to_stage}_summary.txt [list drc_markers $markers]

@@ -25,13 +25,13 @@ estimate_parasitics -global_routing
 report_setup "global route, before repair, $::stage_setup_margin ns margin,"
 report_hold "global route, before repair,"
 
-# Repair slew, capacitance and hold on the routed wires
-# Setup is left alone here: global-route parasitics read pessimistic against extraction on this kit.
+# Repair slew, capacitance and setup on the routed wires
+# The routes detour around the SRAMs and their pin channels, and a few one-drive gates then drive 0.1 pF
+# with 2.5 ns slews that placement estimates did not show, so setup is repaired here. Hold waits for the
+# ECO stage: each delay cell here reroutes its neighbourhood, which took over ten minutes for 150 endpoints.
 global_route -start_incremental
 repair_design
-unset_dont_use $cells_hold_cells
-repair_timing -hold -hold_margin 0.05
-set_stage_dont_use $cells_hold_cells
+repair_timing -setup -repair_tns 100
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $run_dir/reports/grt_incremental_congestion.rpt

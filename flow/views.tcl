@@ -17,7 +17,9 @@ foreach lib $kit_libs($corner) {
 set write_constraints [expr {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC)}]
 if {!$write_constraints} {
   foreach command {::sta::set_driving_cell ::set_driving_cell} {
-    rename $command {}
+    if {[llength [info commands $command]]} {
+      rename $command {}
+    }
     proc $command {args} {}
   }
 }

@@ -11,7 +11,9 @@ Run    Commit    Stage reached      Lanes        WNS       TNS       Hold WNS  O
 r01    cd9dd81   synthesis          8 and 4      -         -         -         -         -      769,000 / 720,143
 r02    34bc5ce   placement          4            +0.158    0         -         -         -      982,801
 r03    953d6f6   placement          4            +0.282    0         -         -         -      972,598
+r04    953d6f6   routed, 2 ECOs     4            +0.048    0         +0.021    0         0      1,090,044
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
-Placement WNS is given without the placement stage's 0.3 ns margin. With it, r02 has -0.142 ns and
+r04's hold WNS is the worse of the slow and fast corners, from the flow's own analysis with
+OpenRCX parasitics; its sign-off figures are in its record. Placement WNS is given without the placement stage's 0.3 ns margin. With it, r02 has -0.142 ns and
 r03 -0.018 ns.
