@@ -8,17 +8,17 @@ loaded together in the flow's sessions.
 
 .. image:: img/r04_final.png
 
-=====================  ==========  ==========  ==========  ========  =====  ==========
-Stage                  Setup WNS   Setup TNS   Hold WNS    Overflow  DRC    Cells
-                       (ns)        (ns)        slow/fast
-=====================  ==========  ==========  ==========  ========  =====  ==========
-Placement              +0.282      0           -           -         -      56,914
-Clock tree             +0.222      0           0.105/0.034 -         -      60,069
-Global route           -0.001      -0.001      -0.114/-0.091  0      -      60,148
-Detailed route         -0.450      -3.202      -0.165/-0.108  -      0      60,148
-ECO, first round       -0.075      -0.075      0.111/0.021 -         0      60,181
-ECO, second round      +0.048      0           0.111/0.021 -         0      60,181
-=====================  ==========  ==========  ==========  ========  =====  ==========
+=====================  ==========  ==========  ===============  ========  =====  ==========
+Stage                  Setup WNS   Setup TNS   Hold WNS         Overflow  DRC    Cells
+                       (ns)        (ns)        slow/fast (ns)
+=====================  ==========  ==========  ===============  ========  =====  ==========
+Placement              +0.282      0           -                -         -      56,914
+Clock tree             +0.222      0           +0.105/+0.034    -         -      60,069
+Global route           -0.001      -0.001      -0.114/-0.091    0         -      60,148
+Detailed route         -0.450      -3.202      -0.165/-0.108    -         0      60,148
+ECO, first round       -0.075      -0.075      +0.111/+0.021    -         0      60,181
+ECO, second round      +0.048      0           +0.111/+0.021    -         0      60,181
+=====================  ==========  ==========  ===============  ========  =====  ==========
 
 Global route and later stages give WNS without the stage margin. Detailed route and the ECO rounds
 use OpenRCX parasitics. Clock skew at the flip-flops is 0.449 ns for core_clk at the slow corner
