@@ -131,9 +131,13 @@ views: finish
 	  for corner in slow typ fast; do cp $(RUN_DIR)/spef/$$corner.spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef || exit 1; done && \
 	  ls $(VIEW_DIR))
 
-# Run the flow to GDS and sign off
+# Run the flow to GDS, sign off, and run the project's own checks
+# Both parts run whatever the first gives, and the target fails if either fails.
 signoff: views
-	signoff run signoff/$(DESIGN).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	RUN_DIR=$(RUN_DIR) bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # Check that every SDC name matched something
 check-sdc:

@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![placed layout](runs/img/r03_place.png)
+![routed layout](runs/img/r04_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -15,10 +15,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL passes every bench run, coverage and mutants, and the
-full-size block is placed with its timing met at the slow corner before the clock tree. The clock
-tree, routing, finishing and a whole sign-off run are the next work. RTL freeze has not been
-declared.
+The design is **not signed off**. The RTL is frozen at commit 953d6f6 (LANES 4) and passes every
+bench run, coverage and mutants. The full-size block is routed to GDS with no router markers, and
+after two ECO rounds the flow's own timing with OpenRCX parasitics meets setup at the slow corner
+and hold at both corners (run r04). The first whole sign-off run, the IR drop, the layer RC
+correlation and the stage margins are open; every open item is in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -29,11 +30,15 @@ declared.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, 639e81e |
 | Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
 | Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.282 ns (-0.018 ns with the 0.3 ns stage margin) | r03, 953d6f6 |
-| core_clk setup and hold, all modes, slow and fast corners, extracted | no violation | not run yet | |
-| Static IR drop per rail | at most 2.5% | not run yet | |
-| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | not run yet | |
-| Routed WNS against post-CTS WNS | moves by less than the margin, at most 0.3 ns | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Routed setup, slow corner, flow's OpenRCX timing | no violation | +0.048 ns after two ECO rounds | r04, bd231b6 |
+| Routed hold, slow and fast corners, flow's timing | no violation | +0.111 ns and +0.021 ns | r04, bd231b6 |
+| Router markers | none | 0 | r04, bd231b6 |
+| core_clk and cfg_clk, every mode and corner, in sign-off | no violation | not yet read from a whole sign-off run | |
+| Static IR drop per rail | at most 2.5% | not yet read from a whole sign-off run | |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 49.6% of 10,006 nets | r04, `make correlation` |
+| 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 | r04, `make correlation` |
+| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.672 ns, 0.2 ns carried | r04, `make margins` |
+| DRC and LVS with the kit's decks | clean | not yet read from a whole sign-off run | |
 
 Open items with their figures are listed in [signoff/pending](signoff/pending), and the run
 records are in [runs/](runs/README.rst).
@@ -63,6 +68,9 @@ It ends with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesized netlist in `build/epdcch/synth.v` |
 | `make place` | floorplan, power grid, placement with scan chains, `build/epdcch/4_place.odb` |
+| `make cts grt drt eco finish` | clock tree, routing, ECO rounds and the final database, netlist and GDS |
+| `make signoff` | the whole flow, then `signoff run` and the project's own checks |
+| `make scan-shift`, `make rc-fit`, `make correlation`, `make margins` | the project's own checks on the placed or routed block |
 | `make ci-flow` | the flow through global placement, as CI runs it |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `scripts/run_bench.sh` | every bench run in Verilator, for local work |
