@@ -116,6 +116,7 @@ if {$keepout eq ""} {
   }
   pass "obstructions checked on [join $keepout_layers {, }]"
   set wires 0
+  set decoder [odb::new_dbWireDecoder]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -124,9 +125,20 @@ if {$keepout eq ""} {
         }
       }
     }
+    # Walk the routed wire's points, since its bounding box is not readable from Tcl
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $kx0 $ky0 $kx1 $ky1]} {
-      incr wires
+    if {$wire ne "NULL"} {
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+          continue
+        }
+        lassign [$decoder getPoint] x y
+        if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+          incr wires
+          break
+        }
+      }
     }
   }
   if {$wires} {
@@ -309,7 +321,7 @@ if {$high} {
   pass "no signal wire above $signal_layer_max"
 }
 
-# Follow a net through buffers to the next scan flop's scan input, or to a scan output
+# Follow a net through buffers and hold delay cells to the next scan flop's scan input, or to a scan output
 proc scan_successor {net} {
   set queue [list $net]
   set found {}
@@ -322,7 +334,7 @@ proc scan_successor {net} {
       if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
         return [list flop $inst]
       }
-      if {$pin eq "A" && [regexp {^sg13g2_buf_} $master]} {
+      if {$pin eq "A" && [regexp {^sg13g2_(buf_|dlygate)} $master]} {
         lappend queue [[$inst findITerm X] getNet]
       }
     }
