@@ -120,9 +120,43 @@ if {$repair} {
     -output_drc $run_dir/reports/${to_stage}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-  check_antennas -report_file $run_dir/reports/${to_stage}_antennas.rpt
 } else {
   puts "eco: nothing to repair"
+}
+
+# Count the nets that break an antenna rule
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  if {![file exists $report]} {
+    return 0
+  }
+  set in [open $report]
+  set count [regexp -all -line {^Net:} [read $in]]
+  close $in
+  return $count
+}
+
+# Repair antennas that detailed routing left
+# Rerouted long nets broke the rule again on 7 to 15 nets, so diodes go in and the router mends those nets.
+set antennas [antenna_nets $run_dir/reports/${to_stage}_antennas.rpt]
+puts "eco: $antennas nets break an antenna rule after routing"
+if {$antennas} {
+  if {!$repair} {
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+    source $tech_dir/routing.tcl
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  connect_supplies
+  check_placement
+  detailed_route \
+    -output_drc $run_dir/reports/${to_stage}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set repair 1
+  set antennas [antenna_nets $run_dir/reports/${to_stage}_antennas.rpt]
+  puts "eco: $antennas nets break an antenna rule after diodes"
 }
 
 # Count the router's markers
