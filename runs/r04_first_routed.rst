@@ -43,6 +43,31 @@ of OpenRCX (target 90%) and 89 of the 100 worst paths within 5% (target all). ``
 finds that WNS moved 0.672 ns from the clock tree to detailed routing, against the 0.2 ns margin
 carried at the clock tree and the 0.3 ns limit. Both are misses, listed in signoff/pending.
 
+Whole sign-off run. ``signoff run signoff/epdcch.toml`` ran once on this run's final database
+(after the second ECO round, before antenna repair joined the ECO stage), in 56 minutes at eight
+cores. It ended SIGNOFF FAIL. lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, sdc,
+constrained, exceptions and goals passed on their items. The groups that failed beside them did so
+only because signoff/pending still listed them. The real misses were:
+
+==============  =====================================================================
+Check           Miss
+==============  =====================================================================
+structure       bits 0 of bresp and rresp constant and five AXI4-Lite inputs unread,
+                both by design; now listed under ``[[allow]]`` with the reason
+antenna         15 nets over the ratio of 200, worst 448.7 on Metal4
+clocks          one clock pin at 167.6 ps of slew against 150 ps (typical corner)
+electrical      4 pins at 2.992 ns of slew (limit 2.507 ns), 6 pins up to 330.9 fF
+                (limit 300 fF)
+record          no runs/signoff.csv row, since the run was not started with --record
+==============  =====================================================================
+
+Its figures: setup slack +0.048 ns and hold slack +0.021 ns over every mode and corner, IR drop
+0.06% with feeds at a 100 um TopMetal2 pitch, 65.3 mW on the workload, clock skew 0.439 ns,
+port skew 0.225 ns, 40,001 logic cells, utilisation_pct 56.9%, 0 router violations.
+
 Next. Install the fitted RC (flow/rc_fit.tcl) so that the estimates before routing see the vias,
 then rerun from the floorplan and repeat the correlation and margin checks. Raise the clock-tree
-stage's margin to what the rerun shows.
+stage's margin to what the rerun shows. Give each SRAM clock pin a leaf buffer of its own, repair
+slew and capacitance with estimated parasitics before the SPEF is read, and run sign-off again
+with --record.

@@ -54,3 +54,14 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin directly while the clocks are stopped."
+
+# AXI4-Lite protocol details that leave bits constant or unread
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The port answers OKAY or SLVERR only, so bit 0 of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[31]"]
+reason = "Registers are 32-bit words, so the two byte-address bits are not decoded, and no register has a bit 31."

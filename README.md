@@ -16,10 +16,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 953d6f6 (LANES 4) and passes every
-bench run, coverage and mutants. The full-size block is routed to GDS with no router markers, and
-after two ECO rounds the flow's own timing with OpenRCX parasitics meets setup at the slow corner
-and hold at both corners (run r04). The first whole sign-off run, the IR drop, the layer RC
-correlation and the stage margins are open; every open item is in signoff/pending with its figure.
+bench run, coverage and mutants. The full-size block is routed to GDS (run r04), and the first
+whole `signoff run` on it passed timing in every mode and corner, DRC, LVS, IR drop, power,
+equivalence, gate simulation and crossings. It failed on 15 antenna nets, one clock pin's slew,
+ten slew and capacitance pins, and the missing run record. The layer RC correlation and the stage
+margin are missed too. Every open item is in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -30,15 +31,18 @@ correlation and the stage margins are open; every open item is in signoff/pendin
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, 639e81e |
 | Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
 | Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.282 ns (-0.018 ns with the 0.3 ns stage margin) | r03, 953d6f6 |
-| Routed setup, slow corner, flow's OpenRCX timing | no violation | +0.048 ns after two ECO rounds | r04, bd231b6 |
-| Routed hold, slow and fast corners, flow's timing | no violation | +0.111 ns and +0.021 ns | r04, bd231b6 |
-| Router markers | none | 0 | r04, bd231b6 |
-| core_clk and cfg_clk, every mode and corner, in sign-off | no violation | not yet read from a whole sign-off run | |
-| Static IR drop per rail | at most 2.5% | not yet read from a whole sign-off run | |
+| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.048 ns, hold +0.021 ns | signoff, r04 |
+| Static IR drop per rail | at most 2.5% | 0.06% (feeds at a 100 um TopMetal2 pitch) | signoff, r04 |
+| Power on the workload | none | 65.3 mW | signoff, r04 |
+| DRC and LVS with the kit's decks | clean | clean | signoff, r04 |
+| Antenna rule | no net over | 15 nets (repair added to the ECO stage since) | signoff, r04 |
+| Slew, capacitance, clock-pin slew | within limits | 10 pins over, one clock pin at 167.6 ps | signoff, r04 |
 | Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 49.6% of 10,006 nets | r04, `make correlation` |
 | 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 | r04, `make correlation` |
 | Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.672 ns, 0.2 ns carried | r04, `make margins` |
-| DRC and LVS with the kit's decks | clean | not yet read from a whole sign-off run | |
+
+The r04 figures come from commit bd231b6's flow on the frozen RTL; the sign-off run read that
+run's final database.
 
 Open items with their figures are listed in [signoff/pending](signoff/pending), and the run
 records are in [runs/](runs/README.rst).
