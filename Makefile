@@ -133,9 +133,11 @@ views: finish
 
 # Run the flow to GDS, sign off, and run the project's own checks
 # Both parts run whatever the first gives, and the target fails if either fails.
+# A whole run records its figures in runs/signoff.csv, to be committed with its run record
+SIGNOFF_ARGS ?= -j 8 --record
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	RUN_DIR=$(RUN_DIR) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 

@@ -6,8 +6,8 @@ source scripts/clock_report.tcl
 
 # Setup margin at the clock tree
 # Clock and signal wires are still estimated from placement, and routing detours and coupling on the long
-# runs across the macros cost up to about 0.2 ns, so 0.2 ns joins the setup uncertainty.
-set ::stage_setup_margin 0.2
+# runs across the macros cost up to about 0.3 ns, so 0.3 ns joins the setup uncertainty.
+set ::stage_setup_margin 0.3
 
 open_stage 4_place
 hold_scan_enable_at_launch
@@ -83,31 +83,72 @@ proc last_inner_nets {root_name} {
   return $found
 }
 
-# Hang each SRAM on the nearest last inner net of its clock
-# That net's loads are leaf buffers, so the SRAM is clocked about one leaf stage before its registers,
+# Hang each SRAM on its own buffer, fed one level above the nearest last inner net
+# A leaf net that also carried an SRAM clock pin broke the 150 ps clock slew limit at its flops. The own buffer
+# takes the place of one tree stage, so the SRAM is still clocked about one leaf stage before its registers,
 # which helps the read path and the hold check at the SRAM inputs.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set macro_clock_buffer sg13g2_buf_4
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
+  set macro_name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 1e12
+  set candidates {}
   foreach net [last_inner_nets $net_name] {
     foreach load [$net getITerms] {
       if {![is_tree_buffer $load]} continue
       lassign [$load getAvgXY] - x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
     }
   }
-  if {$best eq ""} {
-    stage_fail "no inner net of $net_name for [[$iterm getInst] getName]"
+  set feed ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_tree_buffer [[$driver getInst] findITerm A]]} {
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[load_count $upper] < 8} {
+        set feed $upper
+        break
+      }
+    }
+    if {[load_count $net] < 8} {
+      set feed $net
+      break
+    }
   }
-  $iterm connect $best
-  puts [format "clock: %s/A_CLK on %s, %.0f um from its nearest leaf buffer" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  if {$feed eq ""} {
+    stage_fail "no clock net of $net_name with room for $macro_name"
+  }
+  $iterm connect $feed
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+    set buffer_y [expr {max([$macro_box yMin] / $dbu - $macro_halo - 5.0, [[$block getCoreArea] yMin] / $dbu)}]
+  } else {
+    set buffer_y [expr {min([$macro_box yMax] / $dbu + $macro_halo + 5.0, [[$block getCoreArea] yMax] / $dbu - 5.0)}]
+  }
+  set location [list [expr {$pin_x / $dbu}] $buffer_y]
+  insert_buffer -buffer_cell $macro_clock_buffer -net [$feed getName] -load_pins [get_pins $macro_name/A_CLK] \
+    -location $location -buffer_name ${macro_name}_clock_buffer -net_name ${macro_name}_clock
+  puts [format "clock: %s/A_CLK on its own %s fed from %s, %.0f um from the nearest leaf buffer" $macro_name \
+    $macro_clock_buffer [$feed getName] [expr {[lindex [lsort -real -index 0 $candidates] 0 0] / $dbu}]]
 }
 
 # Delay cfg_clk to core_clk's insertion delay
@@ -130,7 +171,6 @@ proc mean_flop_latency {clock_name corner} {
 sta::worst_slack_cmd max
 set shortfall [expr {[mean_flop_latency core_clk slow] - [mean_flop_latency cfg_clk slow]}]
 set cfg_port [[$block findBTerm cfg_clk] getBBox]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cfg_root [get_pins -of_objects [get_nets cfg_clk] -filter "direction == input"]
 set start [dict get [clock_pin_latency $cfg_root cfg_clk] slow]
 set added 0
@@ -154,8 +194,8 @@ clock_report $run_dir/reports/cts_clock_before_repair.txt
 report_setup "clock tree, before repair, $::stage_setup_margin ns margin,"
 report_hold "clock tree, before repair,"
 
-# Repair slew and capacitance on the new nets
-repair_design
+# Repair slew and capacitance on the new nets, with the placement stage's margin
+repair_design -slew_margin 20 -cap_margin 20
 connect_supplies
 
 # Repair setup with the stage margin in the uncertainty

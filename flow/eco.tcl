@@ -61,7 +61,7 @@ if {$repair} {
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
   source $tech_dir/routing.tcl
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   unset_dont_use $cells_hold_cells
   repair_timing -hold -hold_margin 0.02
@@ -147,7 +147,7 @@ if {$antennas} {
     global_route -start_incremental
     global_route -end_incremental
   }
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   connect_supplies
   check_placement
   detailed_route \

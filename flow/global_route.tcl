@@ -30,7 +30,7 @@ report_hold "global route, before repair,"
 # with 2.5 ns slews that placement estimates did not show, so setup is repaired here. Hold waits for the
 # ECO stage: each delay cell here reroutes its neighbourhood, which took over ten minutes for 150 endpoints.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 detailed_placement
 connect_supplies

@@ -11,8 +11,11 @@ set_stage_dont_use $cells_hold_cells
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
-repair_design
+# Repair slew, capacitance and fanout with a fifth in hand
+# Routed and extracted wires came out up to a tenth heavier than these estimates on the long weight and
+# SRAM read nets, and the ECO's repair on them left capacitance and slew misses at sign-off.
+set electrical_margin 20
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 connect_supplies
 
 # Repair setup with the stage margin in the uncertainty
