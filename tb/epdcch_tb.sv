@@ -1416,6 +1416,87 @@ module epdcch_tb;
     finish_case(ERROR_ALL, 1'b1);
   endtask
 
+  // Hold core_rst_n low over a single edge at points across a case
+  task automatic test_short_core_reset(input string name);
+    int delay [0:8];
+    int at_beat [0:8];
+    int beats_after;
+    int drains_after;
+    int first_header_cycle;
+
+    // Reach intake, encoding, mapping, the drain that overlaps the next mapping, and the last drain
+    delay[0] = 8;
+    delay[1] = 60;
+    delay[2] = 400;
+    delay[3] = 1500;
+    for (int i = 4; i < 9; i++)
+      delay[i] = 0;
+    for (int i = 0; i < 4; i++)
+      at_beat[i] = 0;
+    at_beat[4] = 40;
+    at_beat[5] = 900;
+    at_beat[6] = 2000;
+    at_beat[7] = 2700;
+    at_beat[8] = 4500;
+
+    for (int step = 0; step < 9; step++) begin
+      reset_both();
+      load_case(name);
+      start_case(0);
+      launch_axi();
+      launch_weights();
+      launch_descriptors();
+      launch_ready(READY_HIGH);
+      while (!desc_started)
+        core_step();
+      first_header_cycle = core_cycle;
+      core_step(delay[step]);
+      while (beats < at_beat[step])
+        core_step();
+
+      // Pulse the reset over one edge and stop the drivers
+      $display("[%0d] %s: core_rst_n low over one edge, %0d cycles after the first header, %0d of %0d beats sent",
+               core_cycle, name, core_cycle - first_header_cycle, beats, n_exp);
+      core_rst_n = 1'b0;
+      drivers_abort = 1'b1;
+      core_step();
+      core_rst_n = 1'b1;
+      while (!desc_done || !wt_done)
+        core_step();
+      drivers_abort = 1'b0;
+
+      // Check that the stream stopped without ant_last
+      core_step(4);
+      beats_after = beats;
+      drains_after = subframes_done;
+      core_step(32);
+      if (beats != beats_after || beats >= n_exp)
+        fail($sformatf("output beats went on after a one-edge core reset (%0d, then %0d of %0d)", beats_after, beats,
+                       n_exp));
+      if (subframes_done != drains_after)
+        fail("ant_last sent after a one-edge core reset");
+
+      // Resend the whole case
+      beats = 0;
+      subframes_done = 0;
+      desc_taken = 0;
+      wt_taken = 0;
+      in_drain = 1'b0;
+      last_desc_seen = 1'b0;
+      header_last = 1'b0;
+      desc_done = 1'b0;
+      wt_done = 1'b0;
+      desc_sent = 0;
+      wt_sent = 0;
+      fork
+        drive_descriptors();
+      join_none
+      launch_weights();
+      finish_case(ERROR_ALL, 1'b1);
+      $display("[%0d] %s: one-edge core reset %0d of 9: case resent and matched", core_cycle, name, step + 1);
+    end
+  endtask
+
   // Pulse the cfg reset during a drain and check the registers
   task automatic test_cfg_reset(input string first_case, input string second_case);
     logic [31:0] error_before;
@@ -2070,6 +2151,7 @@ module epdcch_tb;
       end
       "core_reset": begin
         test_core_reset("two_full", "csi_rs", "after_core_reset");
+        test_short_core_reset("two_full");
       end
       "cfg_reset": begin
         test_cfg_reset("two_full", "cfg_reset_empty");
