@@ -213,7 +213,8 @@ rc-fit:
 	  tail -n 20 $(RC_FIT_DIR)/rc_fit.log; echo "rc-fit: FAILED"; exit 1; \
 	fi
 
-# Compare the placement estimate with extraction on long nets and on the worst setup paths
+# Compare the placement and global-route estimates with extraction on long nets and on the worst setup paths
+# The record judges the global-route estimate, the last one before detailed routing.
 correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	@rm -f $(CORRELATION_SUMMARY)

@@ -2,50 +2,168 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from rc_fit import read_spef, read_wires  # noqa: E402
+from rc_fit import LAYERS, plain_name, read_spef, read_wires  # noqa: E402
 
 NET_LENGTH_UM = 100.0
 NET_TOLERANCE = 0.10
 NET_SHARE = 0.90
 PATH_TOLERANCE = 0.05
 PATH_SHARE = 1.00
+PATH_COUNT = 100
+LENGTH_BANDS = [100, 150, 200, 300, 500, 1000, None]
+COUPLING_BANDS = [0.0, 0.3, 0.4, 0.5, 0.6, None]
+ESTIMATES = [("global_route", "Global-route estimate"), ("placement", "Placement estimate")]
+
+
+def percentile(values, share):
+    """The value below which the given share of the sorted values lie."""
+    return values[min(len(values) - 1, int(share * len(values)))]
+
+
+def median(values):
+    return percentile(sorted(values), 0.5)
+
+
+def within(errors, tolerance):
+    return sum(abs(error) <= tolerance for error in errors) / len(errors)
+
+
+def spread(errors):
+    """Median and 10th to 90th percentile of relative errors, in percent."""
+    ordered = sorted(errors)
+    return (f"median {100 * percentile(ordered, 0.5):+.1f}%, 10th to 90th percentile "
+            f"{100 * percentile(ordered, 0.1):+.1f}% to {100 * percentile(ordered, 0.9):+.1f}%")
+
+
+def read_lengths(path):
+    """Global-route length (um) by layer, via count and pin count of each net, from report_wire_length."""
+    lengths = {}
+    with open(path) as table:
+        header = table.readline().split()
+        columns = {name: index for index, name in enumerate(header)}
+        for line in table:
+            words = line.split()
+            if not words or words[0] != "grt:":
+                continue
+            lengths[plain_name(words[1])] = (
+                [float(words[columns[f"{layer}_wl"]]) for layer in LAYERS],
+                int(words[columns["#vias"]]),
+                int(words[columns["#pins"]]),
+            )
+    if not lengths:
+        sys.exit(f"correlation: no global-route lengths in {path}")
+    return lengths
+
+
+def read_fit(path, scale):
+    """The slow corner's fitted capacitance (pF/um) of each layer."""
+    capacitance = {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"\s*set_layer_rc\s+(?:-corner\s+(\S+)\s+)?-layer\s+(\S+)\s.*-capacitance\s+(\S+)", line)
+            if match and match.group(1) in (None, "slow"):
+                capacitance[match.group(2)] = float(match.group(3)) * scale
+    missing = [layer for layer in LAYERS if layer not in capacitance]
+    if missing:
+        sys.exit(f"correlation: no slow capacitance for {', '.join(missing)} in {path}")
+    return [capacitance[layer] for layer in LAYERS]
+
+
+def band_label(bands, index):
+    low, high = bands[index], bands[index + 1]
+    return f"{low:g} and over" if high is None else f"{low:g} to {high:g}"
+
+
+def in_band(value, bands, index):
+    low, high = bands[index], bands[index + 1]
+    return (value > low or index == 0) and (high is None or value <= high)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--wires", required=True)
-    parser.add_argument("--estimate", required=True)
     parser.add_argument("--extracted", required=True)
+    parser.add_argument("--placement", required=True)
+    parser.add_argument("--global-route", required=True)
+    parser.add_argument("--global-route-lengths", required=True)
+    parser.add_argument("--fit", required=True)
     parser.add_argument("--paths", required=True)
     parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--source", required=True)
+    parser.add_argument("--nets", required=True)
     parser.add_argument("--summary", required=True)
     options = parser.parse_args()
 
-    # Compare net capacitance on the long nets
+    # Read the routed wires, the extraction and both estimates
+    # OpenROAD's estimate files leave the wire capacitance at pin nodes out of *CAP but count it in each
+    # net's total, so an estimate is taken by its totals.
     print("correlation: comparing net capacitance", flush=True)
     wires = read_wires(options.wires)
-    estimate = read_spef(options.estimate)
     extracted = read_spef(options.extracted)
-    errors = []
-    for name, (kind, lengths, _, other) in wires.items():
-        if sum(lengths) + other <= NET_LENGTH_UM:
-            continue
-        if name not in estimate or name not in extracted:
-            sys.exit(f"correlation: net {name} is missing from the estimate or the extraction")
-        errors.append((estimate[name][0] - extracted[name][0]) / extracted[name][0])
-    if not errors:
-        sys.exit("correlation: no routed net over 100 um")
-    errors.sort()
-    net_share = sum(abs(error) <= NET_TOLERANCE for error in errors) / len(errors)
-    median = errors[len(errors) // 2]
+    estimates = {
+        "placement": read_spef(options.placement, check_total=False),
+        "global_route": read_spef(options.global_route, check_total=False),
+    }
+    route_lengths = read_lengths(options.global_route_lengths)
+    layer_cap = read_fit(options.fit, options.scale)
 
-    # Find the uniform capacitance scale that would centre the estimate, for the record
-    centring = 1.0 / (1.0 + median)
-    centred_share = sum(abs((1.0 + error) * centring - 1.0) <= NET_TOLERANCE for error in errors) / len(errors)
+    # Compare net capacitance on the long nets
+    # A long net that an estimate or the extraction lacks fails the record.
+    nets = []
+    for name, (kind, lengths, vias, other) in wires.items():
+        routed = sum(lengths) + other
+        if routed <= NET_LENGTH_UM:
+            continue
+        for label, parasitics in [("extraction", extracted), *estimates.items()]:
+            if name not in parasitics:
+                sys.exit(f"correlation: net {name} is missing from the {label} parasitics")
+        if name not in route_lengths or sum(route_lengths[name][0]) <= 0:
+            sys.exit(f"correlation: net {name} has no global route")
+        truth, _, coupling = extracted[name]
+        route_layers, route_vias, pins = route_lengths[name]
+        fitted = sum(cap * length for cap, length in zip(layer_cap, lengths))
+        if fitted <= 0:
+            sys.exit(f"correlation: net {name} has no routed wire on {', '.join(LAYERS)}")
+        route_cap_per_um = sum(cap * length for cap, length in zip(layer_cap, route_layers)) / sum(route_layers)
+        route_estimate = estimates["global_route"][name][0]
+        nets.append({
+            "net": name,
+            "kind": kind,
+            "pins": pins,
+            "routed_um": routed,
+            "global_route_um": sum(route_layers),
+            "estimate_um": route_estimate / route_cap_per_um,
+            "routed_vias": sum(vias),
+            "global_route_vias": route_vias,
+            "coupling_share": coupling / truth,
+            "extracted_ff": 1e3 * truth,
+            "placement_ff": 1e3 * estimates["placement"][name][0],
+            "global_route_ff": 1e3 * estimates["global_route"][name][0],
+            "routed_fit_ff": 1e3 * fitted,
+            "placement_error": estimates["placement"][name][0] / truth - 1.0,
+            "global_route_error": estimates["global_route"][name][0] / truth - 1.0,
+            "routed_fit_error": fitted / truth - 1.0,
+            "route_over_routed_fit": route_estimate / fitted - 1.0,
+            "route_layer_mix": route_cap_per_um * routed / fitted - 1.0,
+            "layers": lengths,
+            "route_layers": route_layers,
+        })
+    if not nets:
+        sys.exit("correlation: no routed net over 100 um")
+
+    # Write the per-net table
+    with open(options.nets, "w") as table:
+        columns = [key for key in nets[0] if key not in ("layers", "route_layers")]
+        layer_columns = [f"routed_{layer}_um" for layer in LAYERS] + [f"global_route_{layer}_um" for layer in LAYERS]
+        print("\t".join(columns + layer_columns), file=table)
+        for net in nets:
+            fields = [f"{net[key]:.4f}" if isinstance(net[key], float) else str(net[key]) for key in columns]
+            fields += [f"{length:.2f}" for length in net["layers"] + net["route_layers"]]
+            print("\t".join(fields), file=table)
 
     # Compare the worst setup paths
     paths = []
@@ -53,42 +171,106 @@ def main():
         header = table.readline().rstrip("\n").split("\t")
         for line in table:
             paths.append(dict(zip(header, line.rstrip("\n").split("\t"))))
-    if len(paths) != 100:
-        sys.exit(f"correlation: {len(paths)} paths in {options.paths}, expected 100")
-    path_errors = []
-    for path in paths:
-        estimate_delay = float(path["estimate_delay_ns"])
-        extracted_delay = float(path["extracted_delay_ns"])
-        path_errors.append((estimate_delay - extracted_delay) / extracted_delay)
-    path_share = sum(abs(error) <= PATH_TOLERANCE for error in path_errors) / len(path_errors)
-    worst = max(range(len(paths)), key=lambda index: abs(path_errors[index]))
-    slack_shift = [float(path["estimate_slack_ns"]) - float(path["extracted_slack_ns"]) for path in paths]
+    if len(paths) != PATH_COUNT:
+        sys.exit(f"correlation: {len(paths)} paths in {options.paths}, expected {PATH_COUNT}")
 
-    net_pass = net_share >= NET_SHARE
-    path_pass = path_share >= PATH_SHARE
+    # Judge each estimate
+    results = {}
+    for estimate, _ in ESTIMATES:
+        errors = sorted(net[f"{estimate}_error"] for net in nets)
+        net_share = within(errors, NET_TOLERANCE)
+        centring = 1.0 / (1.0 + median(errors))
+        centred_share = within([(1.0 + error) * centring - 1.0 for error in errors], NET_TOLERANCE)
+        path_errors = [float(path[f"{estimate}_delay_ns"]) / float(path["extracted_delay_ns"]) - 1.0 for path in paths]
+        path_share = within(path_errors, PATH_TOLERANCE)
+        worst = max(range(len(paths)), key=lambda index: abs(path_errors[index]))
+        slack_shift = [float(path[f"{estimate}_slack_ns"]) - float(path["extracted_slack_ns"]) for path in paths]
+        results[estimate] = {
+            "net_share": net_share,
+            "path_share": path_share,
+            "lines": [
+                f"Nets over 100 um: {len(errors)}, capacitance error {spread(errors)}",
+                f"A uniform scale of {centring:.3f} on the estimate's capacitance would centre it and put "
+                f"{100 * centred_share:.1f}% of these nets within 10%",
+                f"Paths: delay error {spread(path_errors)}, worst {100 * path_errors[worst]:+.1f}% "
+                f"({paths[worst]['endpoint']})",
+                f"Slack on the estimate minus extracted {min(slack_shift):+.3f} to {max(slack_shift):+.3f} ns",
+            ],
+        }
+    verdict = results["global_route"]
+    net_pass = verdict["net_share"] >= NET_SHARE
+    path_pass = verdict["path_share"] >= PATH_SHARE
+
     lines = [
         f"Layer RC correlation on {options.source}, slow corner",
-        f"Estimate: placement parasitics with the fitted layer RC, capacitance scaled by {options.scale:g}",
-        "",
-        f"{'target':44} {'measured':>10} {'required':>10}  result",
-        f"{'nets over 100 um within 10% of OpenRCX':44} {100 * net_share:9.1f}% {100 * NET_SHARE:9.0f}%  "
-        f"{'PASS' if net_pass else 'FAIL'}",
-        f"{'worst 100 setup paths within 5% in delay':44} {100 * path_share:9.1f}% {100 * PATH_SHARE:9.0f}%  "
-        f"{'PASS' if path_pass else 'FAIL'}",
-        "",
-        f"Nets over 100 um: {len(errors)}, capacitance error median {100 * median:+.1f}%, "
-        f"10th to 90th percentile {100 * errors[len(errors) // 10]:+.1f}% to "
-        f"{100 * errors[(9 * len(errors)) // 10]:+.1f}%",
-        f"A uniform scale of {centring:.3f} on the estimate's capacitance would centre it and put "
-        f"{100 * centred_share:.1f}% of these nets within 10%",
-        f"Paths: delay error worst {100 * path_errors[worst]:+.1f}% ({paths[worst]['endpoint']}), "
-        f"slack on the estimate minus extracted {min(slack_shift):+.3f} to {max(slack_shift):+.3f} ns",
+        f"Layer RC from {options.fit}, capacitance scaled by {options.scale:g}",
+        "Estimates: estimate_parasitics -placement and -global_routing on the database's placement and the "
+        "global routes it keeps",
+        f"Paths: the {PATH_COUNT} worst setup paths on the extraction, timed on each estimate",
     ]
+    for estimate, title in ESTIMATES:
+        judged = estimate == "global_route"
+        result = results[estimate]
+        lines += [
+            "",
+            f"{title}, which the record judges" if judged else f"{title}, figures for reference",
+            "",
+            f"{'target':44} {'measured':>10} {'required':>10}  result",
+        ]
+        for label, share, required in [
+            ("nets over 100 um within 10% of OpenRCX", result["net_share"], NET_SHARE),
+            ("worst 100 setup paths within 5% in delay", result["path_share"], PATH_SHARE),
+        ]:
+            outcome = ("PASS" if share >= required else "FAIL") if judged else "reference"
+            lines.append(f"{label:44} {100 * share:9.1f}% {100 * required:9.0f}%  {outcome}")
+        lines += [""] + result["lines"]
+
+    # Split the global-route error into route geometry and capacitance per length
+    # The fitted RC on a net's routed layer lengths stands for a global route that matched the detailed route.
+    # Its error against OpenRCX is what no route could remove, and the estimate's error against it is what the
+    # global route adds.
+    added = [net["estimate_um"] - net["routed_um"] for net in nets]
+    lines += [
+        "",
+        "Sources of the global-route error on the nets over 100 um",
+        "",
+        "Routed RC is the fitted RC on each net's routed layer lengths, as if the global route had matched the",
+        "detailed route. Route is the estimate against routed RC, and routed RC is judged against OpenRCX.",
+        "",
+        f"Route: {spread([net['route_over_routed_fit'] for net in nets])}",
+        f"Routed RC: {spread([net['routed_fit_error'] for net in nets])}, "
+        f"{100 * within([net['routed_fit_error'] for net in nets], NET_TOLERANCE):.1f}% within 10%",
+        f"The global routes' choice of layers: {spread([net['route_layer_mix'] for net in nets])}",
+        f"Wire the estimate adds to the routed length: median {median(added):.1f} um a net, "
+        f"{median([extra / net['pins'] for extra, net in zip(added, nets)]):.1f} um a pin",
+    ]
+    groups = [
+        ("routed length um", "routed_um", LENGTH_BANDS),
+        ("coupling share", "coupling_share", COUPLING_BANDS),
+    ]
+    for title, key, bands in groups:
+        lines += [
+            "",
+            f"{title:20} {'nets':>6} {'estimate':>9} {'estimate':>9} {'route':>7} {'routed RC':>10} {'routed RC':>10}",
+            f"{'':20} {'':>6} {'median':>9} {'in 10%':>9} {'median':>7} {'median':>10} {'in 10%':>10}",
+        ]
+        for index in range(len(bands) - 1):
+            group = [net for net in nets if in_band(net[key], bands, index)]
+            if not group:
+                continue
+            lines.append(
+                f"{band_label(bands, index):20} {len(group):6d} "
+                f"{100 * median([n['global_route_error'] for n in group]):+8.1f}% "
+                f"{100 * within([n['global_route_error'] for n in group], NET_TOLERANCE):8.1f}% "
+                f"{100 * median([n['route_over_routed_fit'] for n in group]):+6.1f}% "
+                f"{100 * median([n['routed_fit_error'] for n in group]):+9.1f}% "
+                f"{100 * within([n['routed_fit_error'] for n in group], NET_TOLERANCE):9.1f}%")
+
     text = "\n".join(lines) + "\n"
     with open(options.summary, "w") as summary:
         summary.write(text)
     sys.stdout.write(text)
-    print(f"correlation: wrote {options.summary}")
+    print(f"correlation: wrote {options.summary} and {options.nets}")
     sys.exit(0 if net_pass and path_pass else 1)
 
 

@@ -22,8 +22,8 @@ def plain_name(name):
     return name.replace("\\", "")
 
 
-def read_spef(path):
-    """Total capacitance (pF) and summed resistance (kOhm) of each net."""
+def read_spef(path, check_total=True):
+    """Total capacitance (pF), summed resistance (kOhm) and coupling capacitance (pF) of each net."""
     cap_unit = res_unit = None
     names = {}
     nets = {}
@@ -43,7 +43,7 @@ def read_spef(path):
                 section = "names"
             elif key == "*D_NET":
                 name = names.get(words[1], words[1])
-                net = [float(words[2]) * cap_unit, 0.0, 0.0]
+                net = [float(words[2]) * cap_unit, 0.0, 0.0, 0.0]
                 nets[plain_name(name)] = net
                 section = None
             elif key in ("*CONN", "*CAP", "*RES"):
@@ -57,6 +57,8 @@ def read_spef(path):
                 section = None
             elif section == "*CAP" and net is not None:
                 net[2] += float(words[-1]) * cap_unit
+                if len(words) == 4:
+                    net[3] += float(words[-1]) * cap_unit
             elif section == "*RES" and net is not None:
                 net[1] += float(words[-1]) * res_unit
     if cap_unit is None or res_unit is None:
@@ -67,10 +69,11 @@ def read_spef(path):
     # Check that each total is its wire capacitance alone
     # OpenRCX lists ground and coupling capacitance under *CAP and leaves pin capacitance out, so the total
     # must equal their sum; a total that also held pin capacitance would need it subtracted first.
-    for name, (total, _, wire) in nets.items():
-        if abs(total - wire) > 1e-6 + 1e-3 * total:
-            sys.exit(f"rc_fit: {path}: {name} totals {total:.6f} pF but its capacitors sum to {wire:.6f} pF")
-    return {name: (total, res) for name, (total, res, _) in nets.items()}
+    if check_total:
+        for name, (total, _, wire, _) in nets.items():
+            if abs(total - wire) > 1e-6 + 1e-3 * total:
+                sys.exit(f"rc_fit: {path}: {name} totals {total:.6f} pF but its capacitors sum to {wire:.6f} pF")
+    return {name: (total, res, coupling) for name, (total, res, _, coupling) in nets.items()}
 
 
 def read_wires(path):
