@@ -23,10 +23,29 @@ check() {
   fi
 }
 
+# Print the finished block's skew, insertion delay and utilization
+final_figures() {
+  local clock=$run_dir/reports/final_clock.txt
+  local summary=$run_dir/reports/final_summary.txt
+  if [ ! -s "$clock" ] || [ ! -s "$summary" ]; then
+    echo "no clock report or summary from the finishing stage in $run_dir/reports"
+    return 1
+  fi
+  cat "$clock"
+  grep -E '^(cells|cell_area_um2|utilization_pct) ' "$summary" | grep -c . | grep -q '^3$' || {
+    echo "the finishing summary $summary lacks cells, area or utilization"
+    return 1
+  }
+  grep -E '^(cells|cell_area_um2|utilization_pct) ' "$summary"
+}
+
 check xcheck scripts/xcheck
+check final_figures final_figures
 check scan_shift make --no-print-directory scan-shift SCAN_ODB="$run_dir/final.odb"
 check floorplan make --no-print-directory check-floorplan CHECK_ODB="$run_dir/final.odb"
-check correlation make --no-print-directory correlation
+# Extract the routed block into the run folder, so that the committed fit stays as it is
+check rc_fit make --no-print-directory rc-fit ROUTED_DB="$run_dir/7_route.odb" RC_FIT_OUTPUT="$run_dir/rc_fit/rc_fit.tcl"
+check correlation make --no-print-directory correlation ROUTED_DB="$run_dir/7_route.odb" RC_FIT_OUTPUT=flow/rc_fit.tcl
 check margins make --no-print-directory margins
 
 echo
