@@ -37,6 +37,30 @@ proc violations {} {
 report_hold "eco, before repair,"
 set repair [violations]
 
+# Find the input ports that reach logic without a buffer
+# buffer_ports runs before the scan chains are stitched, so a scan input reaches its first flip-flop
+# directly unless hold repair put a delay cell there. Every port keeps a buffer for integration.
+proc unbuffered_inputs {} {
+  set found {}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $::clock_ports} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne "sg13g2_antennanp"} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}
+set bare_inputs [unbuffered_inputs]
+puts "eco: [llength $bare_inputs] input ports without a buffer"
+if {[llength $bare_inputs]} {
+  set repair 1
+}
+
 # Record every cell and the pins on every net
 proc layout_record {} {
   set record {}
@@ -62,7 +86,46 @@ if {$repair} {
   source $tech_dir/routing.tcl
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
+
+  # Buffer each driver that is still over its capacitance limit
+  # repair_design times the nets it rebuilds on wire-load models, and in run r05 the weight RAM's read
+  # registers stayed up to 0.33 pF on 0.3 after it. A strong buffer beside the driver takes the whole net.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set capacitance_report [sta::redirect_string_end]
+  set buffered 0
+  set over {}
+  foreach {- pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $capacitance_report] {
+    lappend over $pin_name
+  }
+  foreach pin_name [lsort -unique $over] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      stage_fail "eco: no pin $pin_name from the capacitance report"
+    }
+    set net [get_nets -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_capacitance_$buffered
+    incr buffered
+  }
+  puts "eco: $buffered drivers over their capacitance limit buffered"
+
+  # Buffer the bare input ports beside their pins
+  foreach port $bare_inputs {
+    set name [get_full_name $port]
+    set box [[$block findBTerm $name] getBBox]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $port]] \
+      -location [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]] -buffer_name eco_input_[string map {[ _ ] {}} $name]
+  }
+
+  # Repair setup with a margin for the rebuilt nets
+  # The repair times the nets it changes on wire-load models too. In run r05's first round it
+  # reached +0.042 ns, and extraction after rerouting gave -0.128 ns, so it works to 0.2 ns.
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
   unset_dont_use $cells_hold_cells
   repair_timing -hold -hold_margin 0.02
   set_stage_dont_use $cells_hold_cells
