@@ -42,13 +42,12 @@ set repair [violations]
 # directly unless hold repair put a delay cell there. Every port keeps a buffer for integration.
 proc unbuffered_inputs {} {
   set found {}
-  foreach port [get_ports -quiet * -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name in $::clock_ports} continue
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::clock_ports} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
       if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne "sg13g2_antennanp"} {
-        lappend found $port
+        lappend found [$bterm getName]
         break
       }
     }
@@ -114,12 +113,12 @@ if {$repair} {
   puts "eco: $buffered drivers over their capacitance limit buffered"
 
   # Buffer the bare input ports beside their pins
-  foreach port $bare_inputs {
-    set name [get_full_name $port]
-    set box [[$block findBTerm $name] getBBox]
+  foreach name $bare_inputs {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $port]] \
-      -location [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]] -buffer_name eco_input_[string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
+      -location [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]] -buffer_name eco_input_[string map {[ _ ] _} $name]
   }
 
   # Repair setup with a margin for the rebuilt nets
