@@ -84,6 +84,16 @@ if {$repair} {
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
   source $tech_dir/routing.tcl
   global_route -start_incremental
+
+  # Estimate changed nets from their global routes
+  # Without an estimate source, repair times every net that it resizes, swaps or buffers on wire-load
+  # models, with no wire at all. In run r05 it then predicted +0.042 ns where extraction after rerouting
+  # gave -0.128 ns. The global routes are estimated first and the extraction read over them, so that only
+  # the changed nets fall back to their global routes, which read a little long.
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $from_spef/$corner.spef
+  }
   repair_design -slew_margin 10 -cap_margin 10
 
   # Buffer each driver that is still over its capacitance limit
@@ -121,10 +131,8 @@ if {$repair} {
       -location [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]] -buffer_name eco_input_[string map {[ _ ] _} $name]
   }
 
-  # Repair setup with a margin for the rebuilt nets
-  # The repair times the nets it changes on wire-load models too. In run r05's first round it
-  # reached +0.042 ns, and extraction after rerouting gave -0.128 ns, so it works to 0.2 ns.
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  # Repair setup with a small margin for the rerouted nets
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_dont_use $cells_hold_cells
   repair_timing -hold -hold_margin 0.02
   set_stage_dont_use $cells_hold_cells
