@@ -37,6 +37,16 @@ proc violations {} {
 report_hold "eco, before repair,"
 set repair [violations]
 
+# Find the instance that drives a net
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Find the input ports that reach logic without a buffer
 # buffer_ports runs before the scan chains are stitched, so a scan input reaches its first flip-flop
 # directly unless hold repair put a delay cell there. Every port keeps a buffer for integration.
@@ -121,6 +131,43 @@ if {$repair} {
     incr buffered
   }
   puts "eco: $buffered drivers over their capacitance limit buffered"
+
+  # Strengthen the gates ahead of each SRAM input that is over its slew limit
+  # The SRAMs allow 0.6 ns at the slow corner. In run r06 a one-drive gate fed by a 1.9 ns edge left
+  # u_weight_ram1's A_WEN at 0.61 ns, and repair_design does not mend it, since only the SRAM pin is over.
+  # The driver and the gates that drive it move up to four times their drive where the kit has it.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slow_pins {}
+  foreach {- pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    lappend slow_pins $pin_name
+  }
+  set strengthened {}
+  foreach pin_name [lsort -unique $slow_pins] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [net_driver_inst [$iterm getNet]]
+    set gates [list $driver]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend gates [net_driver_inst [$input getNet]]
+      }
+    }
+    foreach gate $gates {
+      if {$gate eq "" || [[$gate getMaster] isBlock] || [$gate getName] in $strengthened} continue
+      set master [[$gate getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size] || [regexp {df|dl|sdf} $base]} continue
+      foreach stronger {4 2} {
+        if {$stronger > $size && [llength [get_lib_cells -quiet */${base}_$stronger]]} {
+          replace_cell [$gate getName] ${base}_$stronger
+          lappend strengthened [$gate getName]
+          puts "eco: $master [$gate getName] to ${base}_$stronger for $pin_name"
+          break
+        }
+      }
+    }
+  }
 
   # Buffer the bare input ports beside their pins
   foreach name $bare_inputs {
