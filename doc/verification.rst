@@ -92,9 +92,13 @@ proved, so each survivor stays listed as a gap of the bench.
     mask builder or the occupancy marking reads it. After a reset it reloads on the first edge and
     is read only after the next M_SETUP.
 
-Not covered yet
----------------
+Netlists and scan
+-----------------
 
-Gate-level simulation of the synthesized and final netlists, equivalence and the RTL-to-netlist
-check have not been run. The scan-shift simulation (``scripts/scan_shift``) passes on the placed
-database of run r03 and fails when one chain is broken; it has not been run on a routed netlist.
+The whole sign-off run on run r05's final database simulated the final netlist against the bench
+(gatesim, 24 of 24 items), proved the synthesized and final netlists equivalent (equiv, 6 of 6)
+and compared the RTL with the netlist (rtl, 6 of 6). The RTL comparison holds scan_en and
+test_mode at 0 and leaves the scan outputs out, so scan is checked by ``scripts/scan_shift``
+alone. On r05's final database it shifted 4,096 cycles from an all-0 and an all-1 start through
+all eight chains and found every chain as stitched. It was seen to fail with ``--break-chain`` on
+run r04's final database.

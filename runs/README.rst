@@ -12,9 +12,13 @@ r01    cd9dd81   synthesis          8 and 4      -         -         -         -
 r02    34bc5ce   placement          4            +0.158    0         -         -         -      982,801
 r03    953d6f6   placement          4            +0.282    0         -         -         -      972,598
 r04    953d6f6   routed, 2 ECOs     4            +0.048    0         +0.021    0         0      1,090,044
+r05    6031ff7   routed, 2 ECOs     4            +0.016    0         +0.021    0         0      1,085,165
+r06    59a4307   ECO on r05         4            +0.051    0         +0.021    -         0      1,085,454
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
-r04's hold WNS is the worse of the slow and fast corners, from the flow's own analysis with
-OpenRCX parasitics. The whole sign-off run on r04 gave +0.048 ns setup and +0.021 ns hold over
-every mode and corner, and its other figures are in the run's record. Placement WNS is given without the placement stage's 0.3 ns margin. With it, r02 has -0.142 ns and
-r03 -0.018 ns.
+Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
+parasitics. Placement WNS is given without the placement stage's 0.3 ns margin. With it, r02 has
+-0.142 ns and r03 -0.018 ns. r05 is a clean rebuild with the fitted layer RC, and r06 reran the ECO
+and finishing stages on r05's routed database. The whole sign-off runs of r04, r05 and r06 and
+their figures are in each run's record. The last run started with ``--record`` wrote
+``signoff.csv`` in this folder.

@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![routed layout](runs/img/r04_final.png)
+![routed layout](runs/img/r05_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -16,33 +16,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 953d6f6 (LANES 4) and passes every
-bench run, coverage and mutants. The full-size block is routed to GDS (run r04), and the first
-whole `signoff run` on it passed timing in every mode and corner, DRC, LVS, IR drop, power,
-equivalence, gate simulation and crossings. It failed on 15 antenna nets, one clock pin's slew,
-ten slew and capacitance pins, and the missing run record. The layer RC correlation and the stage
-margin are missed too. Every open item is in signoff/pending with its figure.
+bench run, coverage and mutants. The block was rebuilt from an empty build folder at commit 6031ff7
+with the layer RC fitted to extraction (run r05) and signed off whole with `--record`: 26 checks
+passed, among them timing in every mode and corner, DRC, LVS, antenna, clocks, IR drop, power,
+equivalence and gate simulation. The one real miss was electrical (8 capacitance pins, one SRAM
+pin's slew, four scan inputs without a buffer). The ECO stage now repairs all three (runs r06 and
+r07). The layer RC correlation and the stage margin, the project's own records, are still missed.
+Every open item is in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | bench workload, 323ad8c |
-| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | bench, 323ad8c |
-| Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (36,911 less buffers and ties) | r03, 953d6f6 |
-| Line and branch coverage | at least 90% | 99.5% and 98.7% | signoff coverage, 323ad8c |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, 639e81e |
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r05 |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r05 |
+| Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (40,001 logic cells) | signoff size, r05 |
+| Line and branch coverage | at least 90% | 99.55% and 98.72% | signoff coverage, r05 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r05 |
 | Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
-| Setup at the slow corner after placement | WNS within 5% of 7.44 ns | +0.282 ns (-0.018 ns with the 0.3 ns stage margin) | r03, 953d6f6 |
-| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.048 ns, hold +0.021 ns | signoff, r04 |
-| Static IR drop per rail | at most 2.5% | 0.06% (feeds at a 100 um TopMetal2 pitch) | signoff, r04 |
-| Power on the workload | none | 65.3 mW | signoff, r04 |
-| DRC and LVS with the kit's decks | clean | clean | signoff, r04 |
-| Antenna rule | no net over | 15 nets (repair added to the ECO stage since) | signoff, r04 |
-| Slew, capacitance, clock-pin slew | within limits | 10 pins over, one clock pin at 167.6 ps | signoff, r04 |
-| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 49.6% of 10,006 nets | r04, `make correlation` |
-| 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 | r04, `make correlation` |
-| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.672 ns, 0.2 ns carried | r04, `make margins` |
+| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.017 ns, hold +0.021 ns | signoff slack, r05 |
+| Static IR drop per rail | at most 2.5% | 0.07% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r05 |
+| Power on the workload | none | 65.4 mW | signoff power, r05 |
+| DRC and LVS with the kit's decks, antenna rule | clean | clean | signoff drc, lvs, antenna, r05 |
+| Clock-pin slew | at most 150 ps | 81.6 ps | signoff clocks, r05 |
+| Slew, capacitance, port buffers | within limits | 8 pins up to 333.2 fF, one SRAM pin at 0.606 ns, 4 bare scan inputs | signoff electrical, r05 |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 38.7% of 10,006 nets (global-route estimate) | r04, `make correlation` |
+| 100 worst setup paths, pre-route against OpenRCX | within 5% | 80 of 100 (global-route estimate) | r04, `make correlation` |
+| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.322 ns, 0.3 ns carried | r05, `make margins` |
 
-The r04 figures come from commit bd231b6's flow on the frozen RTL; the sign-off run read that
-run's final database.
+Run r05 is commit 6031ff7 built from an empty build folder in a fresh clone by `make signoff`.
 
 Open items with their figures are listed in [signoff/pending](signoff/pending), and the run
 records are in [runs/](runs/README.rst).
@@ -73,7 +73,7 @@ It ends with a line `N passed, N failed`.
 | `make synth` | synthesized netlist in `build/epdcch/synth.v` |
 | `make place` | floorplan, power grid, placement with scan chains, `build/epdcch/4_place.odb` |
 | `make cts grt drt eco finish` | clock tree, routing, ECO rounds and the final database, netlist and GDS |
-| `make signoff` | the whole flow, then `signoff run` and the project's own checks |
+| `make signoff` | the whole flow, then `signoff run -j 8 --record` and the project's own checks: four-state check, scan shift on the final netlist, floorplan and scan check, skew, insertion delay and utilization of the final block, layer RC fit into the run folder, correlation and stage margin |
 | `make scan-shift`, `make rc-fit`, `make correlation`, `make margins` | the project's own checks on the placed or routed block |
 | `make ci-flow` | the flow through global placement, as CI runs it |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
