@@ -16,19 +16,19 @@ Both clocks come from one source in the chip's clock generator.
 Port       Period     Source and phase                                    Insertion delay, mean
                                                                           (slow / fast corner)
 =========  =========  ==================================================  =========================
-core_clk   7.44 ns    clock generator, 134.4 MHz                          2.67 ns / 1.44 ns
-cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.68 ns / 1.21 ns
+core_clk   7.44 ns    clock generator, 134.4 MHz                          2.42 ns / 1.07 ns
+cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.48 ns / 1.06 ns
                       aligned with every other rising edge of core_clk
 =========  =========  ==================================================  =========================
 
-The insertion delays are those of run r04, from the clock port to the flip-flops' clock pins.
-core_clk reaches its flip-flops between 2.48 and 2.93 ns at the slow corner and between 1.32 and
-1.65 ns at the fast corner.
+The insertion delays are those of run r07, from the clock port to the flip-flops' clock pins.
+core_clk reaches its flip-flops between 2.16 and 2.84 ns at the slow corner and between 0.94 and
+1.31 ns at the fast corner.
 
 The block times the two clocks as one synchronous pair and has no synchronizer between them. A
 path from one domain to the other therefore gets one core_clk period, and any difference in
-arrival between the two clock ports adds to the skew of those paths. The two trees are balanced to
-within 0.01 ns of each other at the slow corner and differ by 0.23 ns at the fast corner, and the
+arrival between the two clock ports adds to the skew of those paths. The mean insertion delays of
+the two trees differ by 0.05 ns at the slow corner and by 0.01 ns at the fast corner, and the
 routed block meets hold on those paths with the clock ports driven at the same instant. Drive the
 two ports from the same point of the chip's tree, so that they arrive together.
 

@@ -95,10 +95,10 @@ proved, so each survivor stays listed as a gap of the bench.
 Netlists and scan
 -----------------
 
-The whole sign-off run on run r05's final database simulated the final netlist against the bench
-(gatesim, 24 of 24 items), proved the synthesized and final netlists equivalent (equiv, 6 of 6)
-and compared the RTL with the netlist (rtl, 6 of 6). The RTL comparison holds scan_en and
-test_mode at 0 and leaves the scan outputs out, so scan is checked by ``scripts/scan_shift``
-alone. On r05's final database it shifted 4,096 cycles from an all-0 and an all-1 start through
-all eight chains and found every chain as stitched. It was seen to fail with ``--break-chain`` on
-run r04's final database.
+The whole sign-off runs on the final databases of runs r05 and r07 simulated the final netlist
+against the bench (gatesim, 24 of 24 items), proved the synthesized and final netlists equivalent
+(equiv, 6 of 6) and compared the RTL with the netlist (rtl, 6 of 6). The RTL comparison holds
+scan_en and test_mode at 0 and leaves the scan outputs out, so scan is checked by
+``scripts/scan_shift`` alone. On the final databases of r05 and r07 it shifted 4,096 cycles from an
+all-0 and an all-1 start through all eight chains and found every chain as stitched. It was seen to
+fail with ``--break-chain`` on run r04's final database.

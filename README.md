@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![routed layout](runs/img/r05_final.png)
+![routed layout](runs/img/r07_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -15,34 +15,37 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 953d6f6 (LANES 4) and passes every
-bench run, coverage and mutants. The block was rebuilt from an empty build folder at commit 6031ff7
-with the layer RC fitted to extraction (run r05) and signed off whole with `--record`: 26 checks
-passed, among them timing in every mode and corner, DRC, LVS, antenna, clocks, IR drop, power,
-equivalence and gate simulation. The one real miss was electrical (8 capacitance pins, one SRAM
-pin's slew, four scan inputs without a buffer). The ECO stage now repairs all three (runs r06 and
-r07). The layer RC correlation and the stage margin, the project's own records, are still missed.
-Every open item is in signoff/pending with its figure.
+The block is **signed off**. The whole `signoff run -j 8 --record` on the final database of run
+r07 ended SIGNOFF PASS, with 29 checks passed and none open. The RTL is frozen at commit 953d6f6
+(LANES 4). The block was rebuilt from an empty build folder at commit 6031ff7 with the layer RC
+fitted to extraction (run r05), and r07 reran the ECO and finishing stages of commit 108f5a1 on
+r05's routed database.
 
-| Target | Limit | Measured | Run, commit |
+Two of the project's own records are still missed, the layer RC correlation and the stage margin.
+They are in signoff/pending with their figures. Six mutants survive, and doc/verification.rst gives
+the reason for each, none of them proved.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r05 |
-| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r05 |
-| Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (40,001 logic cells) | signoff size, r05 |
-| Line and branch coverage | at least 90% | 99.55% and 98.72% | signoff coverage, r05 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r05 |
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r07 |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r07 |
+| Synthesized cells | planned 31,000, ceiling 62,000 | 40,318 (40,001 logic cells) | signoff size, r07 |
+| Line and branch coverage | at least 90% | 99.55% and 98.72% | signoff coverage, r07 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r07 |
 | Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 |
-| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.017 ns, hold +0.021 ns | signoff slack, r05 |
-| Static IR drop per rail | at most 2.5% | 0.07% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r05 |
-| Power on the workload | none | 65.4 mW | signoff power, r05 |
-| DRC and LVS with the kit's decks, antenna rule | clean | clean | signoff drc, lvs, antenna, r05 |
-| Clock-pin slew | at most 150 ps | 81.6 ps | signoff clocks, r05 |
-| Slew, capacitance, port buffers | within limits | 8 pins up to 333.2 fF, one SRAM pin at 0.606 ns, 4 bare scan inputs | signoff electrical, r05 |
-| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 38.7% of 10,006 nets (global-route estimate) | r04, `make correlation` |
-| 100 worst setup paths, pre-route against OpenRCX | within 5% | 80 of 100 (global-route estimate) | r04, `make correlation` |
-| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.322 ns, 0.3 ns carried | r05, `make margins` |
+| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.211 ns, hold +0.020 ns | signoff slack, r07 |
+| Static IR drop per rail | at most 2.5% | 0.07% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r07 |
+| Power on the workload | none | 65.4 mW | signoff power, r07 |
+| DRC and LVS with the kit's decks, antenna rule | clean | clean, no net over the ratio | signoff drc, lvs, antenna, r07 |
+| Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r07 |
+| Clock-pin slew | at most 150 ps | 78.5 ps | signoff clocks, r07 |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 39.0% of 10,079 nets (global-route estimate) | `make correlation`, r07 |
+| 100 worst setup paths, pre-route against OpenRCX | within 5% | 67 of 100 (global-route estimate) | `make correlation`, r07 |
+| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.322 ns, 0.3 ns carried | `make margins`, r05 and r07 |
 
-Run r05 is commit 6031ff7 built from an empty build folder in a fresh clone by `make signoff`.
+Runs r05 to r07 were made by `make signoff` in fresh clones of this repository: r05 from an
+empty build folder, r07 from a build folder that held r05's stages through detailed routing, which
+make found up to date by their content. runs/signoff.csv is r07's record.
 
 Open items with their figures are listed in [signoff/pending](signoff/pending), and the run
 records are in [runs/](runs/README.rst).
@@ -81,7 +84,9 @@ It ends with a line `N passed, N failed`.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 4) pins OpenROAD's
-thread count, so that runs repeat exactly. `LANES` selects 4 (the design's value) or 8 for
+thread count, and `ROUTE_THREADS` (default 8) that of detailed routing and the ECO, so that runs
+repeat exactly. `make rc-fit` rewrites `flow/rc_fit.tcl`, the generated layer RC that the flow
+reads, from a routed database, and so reruns the flow from the technology set-up. `LANES` selects 4 (the design's value) or 8 for
 trials in their own build folder. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
