@@ -682,10 +682,16 @@ module ereg_mapper (
   wire        symbol_push;
   wire [1:0]  symbol_count_next;
 
+  // Keep a local copy of the write request
+  // wr_valid runs to the bank queues in the grid channel, and in run r13 its long wire also carried the
+  // handshake back into this unit. The copy keeps the local handshake off that wire.
+  reg         wr_pending;
+  reg  [1:0]  wr_bank;
+
   assign head_marker = fifo_head[16];
   assign head_slot = fifo_head[15:12];
   assign head_port = fifo_head[11:10];
-  assign out_free = ((wr_valid & wr_ready) != 4'd0) || (wr_valid == 4'd0);
+  assign out_free = !wr_pending || wr_ready[wr_bank];
   assign take_element = fifo_any && !head_marker && (symbol_count != 2'd0) && out_free;
   assign take_marker = fifo_any && head_marker && out_free;
   assign fifo_pop = take_element || take_marker;
@@ -696,6 +702,8 @@ module ereg_mapper (
   always @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 4'd0;
+      wr_pending <= 1'b0;
+      wr_bank <= 2'd0;
       wr_addr <= 8'd0;
       wr_nibble <= 3'd0;
       wr_code <= 4'd0;
@@ -707,11 +715,14 @@ module ereg_mapper (
     end else begin
       if (take_element) begin
         wr_valid <= 4'd1 << head_slot[1:0];
+        wr_pending <= 1'b1;
+        wr_bank <= head_slot[1:0];
         wr_addr <= {f_q, fifo_head[9:3]};
         wr_nibble <= fifo_head[2:0];
         wr_code <= {head_port, symbol_head};
       end else if (out_free) begin
         wr_valid <= 4'd0;
+        wr_pending <= 1'b0;
       end
 
       // Keep two symbols and drop the rest at the DCI's end
@@ -755,12 +766,35 @@ module ereg_mapper (
     end
   end
 
+  // Register the selected entry ahead of the decode
+  // Selecting the slot and candidate word, decoding the slot and setting 512 record bits did not fit one
+  // cycle after placement, so the selection is registered with its own half bit, and the job end waits for
+  // the last write to land.
+  reg         occ_write_q;
+  reg         occ_half_q;
+  reg  [3:0]  occ_slot_q;
+  reg  [15:0] occ_word_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      occ_write_q <= 1'b0;
+      occ_half_q <= 1'b0;
+      occ_slot_q <= 4'd0;
+      occ_word_q <= 16'd0;
+    end else begin
+      occ_write_q <= occ_write;
+      occ_half_q <= f_q;
+      occ_slot_q <= occ_slot;
+      occ_word_q <= candidate[16*occ_entry +: 16];
+    end
+  end
+
   wire [255:0] ereg_set;
 
   genvar s;
   generate
     for (s = 0; s < 16; s = s + 1) begin : g_occ_slot
-      assign ereg_set[16*s +: 16] = (occ_write && (occ_slot == s)) ? candidate[16*occ_entry +: 16] : 16'd0;
+      assign ereg_set[16*s +: 16] = (occ_write_q && (occ_slot_q == s)) ? occ_word_q : 16'd0;
     end
   endgenerate
 
@@ -823,7 +857,7 @@ module ereg_mapper (
           end
         end
         default: begin
-          if (queue_empty && (wr_valid == 4'd0) && !fifo_any && !occ_active && !port_write) begin
+          if (queue_empty && !wr_pending && !fifo_any && !occ_active && !occ_write_q && !port_write) begin
             map_done <= 1'b1;
             map_done_f <= f_q;
             state <= M_IDLE;
@@ -844,12 +878,12 @@ module ereg_mapper (
     end else begin
       if (occ_clear[0])
         occ_ereg_0 <= 256'd0;
-      else if (!f_q)
+      else if (!occ_half_q)
         occ_ereg_0 <= occ_ereg_0 | ereg_set;
 
       if (occ_clear[1])
         occ_ereg_1 <= 256'd0;
-      else if (f_q)
+      else if (occ_half_q)
         occ_ereg_1 <= occ_ereg_1 | ereg_set;
 
       if (occ_clear[0])

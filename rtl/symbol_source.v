@@ -128,7 +128,11 @@ module symbol_source (
   wire        arrive      = pend_valid[1];
   wire [6:0]  fill_after  = fill - {4'd0, take, 1'b0};
   wire [63:0] shifted_buf = take ? {2'b00, bit_buf[63:2]} : bit_buf;
-  wire [63:0] arrive_bits = {32'd0, arrive_word & arrive_mask} << fill_after[5:0];
+
+  // Shift the word by the fill before this cycle's take, then drop the two bits that a take consumes
+  // The shift no longer waits for take, which arrives late from the mapper's handshake.
+  wire [65:0] arrive_wide = {34'd0, arrive_word & arrive_mask} << fill[5:0];
+  wire [63:0] arrive_bits = take ? arrive_wide[65:2] : arrive_wide[63:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
