@@ -12,7 +12,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
   $(shell sed -n 's/^set kit_macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/kit.tcl 2>/dev/null)
 
 .PHONY: all tech synth unit-sizes floorplan pdn global_place place cts grt drt eco eco_last finish views handoff signoff ci-flow ci \
-  check-floorplan check-floorplan-bad check-sdc signoff-early clean
+  check-floorplan check-floorplan-bad check-floorplan-bad-die check-sdc signoff-early clean
 
 all: place
 
@@ -240,6 +240,18 @@ check-floorplan-bad:
 	  { tail -n 5 $(RUN_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: failed for another cause"; exit 1; }
 	@grep 'FAIL' $(RUN_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the wrong pin side, as it must"
+
+# Show the check failing on settings with a die two sites wider than the frozen outline
+check-floorplan-bad-die:
+	@if SETTINGS=tests/cases/floorplan_wrong_die.tcl FLOORPLAN_ODB=$(RUN_DIR)/2_floorplan.odb \
+	  PLACED_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(RUN_DIR)/check_floorplan_bad_die.log 2>&1; then \
+	  echo "check-floorplan-bad-die: the check passed on a wrong die"; exit 1; \
+	fi
+	@grep -q 'FAIL die .* outline' $(RUN_DIR)/check_floorplan_bad_die.log || \
+	  { tail -n 5 $(RUN_DIR)/check_floorplan_bad_die.log; echo "check-floorplan-bad-die: failed for another cause"; exit 1; }
+	@grep 'FAIL' $(RUN_DIR)/check_floorplan_bad_die.log
+	@echo "check-floorplan-bad-die: the check failed on a die off the frozen outline, as it must"
 
 # Run the flow through global placement, as CI does
 ci-flow: global_place check-sdc

@@ -42,37 +42,19 @@ if {$plain_flops} {
   stage_fail "$plain_flops flops were not replaced by scan flops"
 }
 
-# Size the die
-# Cells with scan flops and the macros fill the target share of the core less the keep-out.
+# Take the frozen outline
+# The die was derived at RTL freeze from the scan netlist's area. A later netlist keeps it, so that the die
+# stays inside the limits' window.
 lassign [cell_areas] cell_area macro_area
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
-proc free_core_area {width} {
-  global die_aspect margin_x margin_y keepout_width_fraction keepout_height_fraction
-  set height [expr {$width / $die_aspect}]
-  set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
-  set keepout [expr {($width * $keepout_width_fraction - $margin_x) * ($height * $keepout_height_fraction - $margin_y)}]
-  return [expr {$core - $keepout}]
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 1e-4 || abs($core_height + 2 * $margin_y - $die_height) > 1e-4} {
+  stage_fail [format "outline %.2f x %.2f um is off the site and row grid" $die_width $die_height]
 }
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_core_area $middle] < $needed} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-
-# Snap the core to whole sites and rows
-set core_width [expr {round(($high - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($high / $die_aspect - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$die_width - $margin_x}]

@@ -12,9 +12,12 @@ set macro_masters {
 }
 
 # Floorplan outline
+# The die is the outline frozen at RTL freeze. The utilization that follows from it is reported, and the
+# floorplan check holds it to the target.
+set die_width 2096.64
+set die_height 1398.60
 set target_utilization 0.53
 set utilization_tolerance 0.01
-set die_aspect 1.5
 set core_margin 11.34
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25

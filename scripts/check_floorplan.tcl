@@ -1,6 +1,8 @@
 # Floorplan and scan check
 
 source $::env(SETTINGS)
+set outline_width $die_width
+set outline_height $die_height
 set placed_db $::env(PLACED_ODB)
 set floorplan_db $::env(FLOORPLAN_ODB)
 set failures 0
@@ -70,6 +72,14 @@ set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 puts [format "check: %s, die %.2f x %.2f um" $placed_db $die_width $die_height]
+
+# Check the die against the frozen outline
+set message [format "die %.2f x %.2f um, outline %.2f x %.2f um" $die_width $die_height $outline_width $outline_height]
+if {abs($die_width - $outline_width) > 0.005 || abs($die_height - $outline_height) > 0.005} {
+  fail $message
+} else {
+  pass $message
+}
 
 # Check the keep-out's size and contents
 set keepout [keepout_box $block]

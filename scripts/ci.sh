@@ -57,6 +57,7 @@ step flow flow_done
 step early signoff_step build/ci/early.log run signoff/epdcch.toml --early build/epdcch/4_1_global.odb --out build/ci/early
 step floorplan make check-floorplan
 step floorplan_catches make check-floorplan-bad
+step floorplan_die_catches make check-floorplan-bad-die
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
