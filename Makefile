@@ -88,7 +88,7 @@ cts: place
 
 # Global routing and antenna repair
 grt: cts
-	$(call stage,global_route,$(RUN_DIR),flow/global_route.tcl flow/backend.tcl $(STAGE_FILES) $(TECH_DIR)/routing.tcl \
+	$(call stage,global_route,$(RUN_DIR),flow/global_route.tcl flow/backend.tcl scripts/clock_report.tcl $(STAGE_FILES) $(TECH_DIR)/routing.tcl \
 	  $(RUN_DIR)/5_cts.odb,THREADS=$(THREADS),$(RUN_DIR)/6_grt.odb,$(OPENROAD) flow/global_route.tcl)
 
 # Detailed routing and extraction

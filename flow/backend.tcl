@@ -88,3 +88,225 @@ proc stage_summary {stage path {extra {}}} {
   }
   close $in
 }
+
+# Find the output pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Tell a tree buffer's input
+proc is_tree_buffer {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] in $::cells_clock_cells && [[$iterm getMTerm] getName] eq "A"}]
+}
+
+# Find the clock gate above a clock net, through tree buffers
+proc driving_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![is_tree_buffer $input]} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean slow-corner latency over clock pins
+proc mean_latency {pins clock_name} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [clock_pin_latency $pin $clock_name] slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# List a delay chain from its driver's net, newest buffer first
+# insert_buffer puts each new buffer next to the driver and appends a number to the name that it is given,
+# so the chain is found by following single loads whose names begin with the prefix.
+proc delay_chain {prefix net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {[string first ${prefix}_ [$inst getName]] != 0} break
+    lappend chain $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $chain
+}
+
+# Add a delay buffer next to a net's driver
+proc add_delay_buffer {prefix cell net location} {
+  set index [llength [delay_chain $prefix $net]]
+  insert_buffer -buffer_cell $cell -net [$net getName] -location $location -buffer_name ${prefix}_$index
+}
+
+# Take a delay buffer out, joining its loads to its input net
+proc remove_delay_buffer {inst} {
+  set block [ord::get_db_block]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+    odb::dbNet_destroy $output_net
+  }
+}
+
+# Delay each gated branch to the free flops' insertion delay
+# The tree builder balances a gated branch by its number of levels, and a clock gate stands in for two or three
+# of them. Each pass adds an sg13g2_buf_8 at a gate whose flops are clocked early, or takes out the newest such
+# buffer where they are late, until every branch's mean is within the larger of 0.06 ns and half a step of the
+# free flops' mean. The update command refreshes parasitics and timing after each pass.
+proc balance_gated_branches {label update_command} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  eval $update_command
+
+  # Sort the flops by the gate above them
+  set free_pins {}
+  set gated_pins [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set gate [driving_gate [[$inst findITerm CLK] getNet]]
+    if {$gate eq ""} {
+      lappend free_pins $pin
+    } else {
+      dict lappend gated_pins [$gate getName] $pin
+    }
+  }
+
+  # Measure, then add or remove one buffer a branch in each pass
+  set free_mean [mean_latency $free_pins core_clk]
+  set offsets [dict create]
+  set steps [dict create]
+  dict for {gate_name pins} $gated_pins {
+    dict set offsets $gate_name [expr {[mean_latency $pins core_clk] - $free_mean}]
+    dict set steps $gate_name 0.1
+  }
+  set first $offsets
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set changed {}
+    dict for {gate_name pins} $gated_pins {
+      set offset [dict get $offsets $gate_name]
+      set window [expr {max(0.06, [dict get $steps $gate_name] / 2)}]
+      set gate [$block findInst $gate_name]
+      if {$offset < -$window} {
+        lassign [[$gate findITerm GCLK] getAvgXY] - x y
+        add_delay_buffer ${gate_name}_delay sg13g2_buf_8 [[$gate findITerm GCLK] getNet] [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        lappend changed $gate_name
+      } elseif {$offset > $window && [llength [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]]]} {
+        remove_delay_buffer [lindex [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]] 0]
+        lappend changed $gate_name
+      }
+    }
+    if {![llength $changed]} break
+    eval $update_command
+    set free_mean [mean_latency $free_pins core_clk]
+    foreach gate_name $changed {
+      set offset [expr {[mean_latency [dict get $gated_pins $gate_name] core_clk] - $free_mean}]
+      set step [expr {abs($offset - [dict get $offsets $gate_name])}]
+      if {$step > 0.02} {
+        dict set steps $gate_name $step
+      }
+      dict set offsets $gate_name $offset
+    }
+  }
+
+  # Report each branch
+  dict for {gate_name pins} $gated_pins {
+    puts [format "clock: %s %s branch of %d flops %+.3f ns from the free flops, %d delay buffers, now %+.3f ns" $label \
+      $gate_name [llength $pins] [dict get $first $gate_name] \
+      [llength [delay_chain ${gate_name}_delay [[[$block findInst $gate_name] findITerm GCLK] getNet]]] \
+      [dict get $offsets $gate_name]]
+  }
+}
+
+# Delay cfg_clk to core_clk's insertion delay
+# The tree builder sizes each clock alone, and cfg_clk's smaller tree came out 1.6 ns shorter at the slow
+# corner. The clocks are synchronous, so a chain of sg13g2_buf_4 at the cfg_clk port takes up the difference.
+# Its step of about 0.13 ns is wider than the 0.04 ns aim, so the chain is built to end late by less than a
+# step, and its buffers are then sized up one at a time, nearest the port first, while that brings the
+# cfg_clk flops' mean nearer core_clk's.
+proc balance_cfg_clk {label update_command} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set port [[$block findBTerm cfg_clk] getBBox]
+  set location [list [expr {[$port xMax] / $dbu + 10}] [expr {[$port yMin] / $dbu}]]
+  set core_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend core_pins $pin
+    }
+  }
+  set cfg_pins [all_registers -clock cfg_clk -clock_pins]
+
+  # Follow the chain on a sample of flops, since every cfg_clk flop moves with it
+  eval $update_command
+  set first [expr {[mean_latency $cfg_pins cfg_clk] - [mean_latency $core_pins core_clk]}]
+  set sample [lrange $cfg_pins 0 31]
+  set sample_start [mean_latency $sample cfg_clk]
+  set offset $first
+  set step 0.13
+  for {set round 0} {$round < 40} {incr round} {
+    set chain [delay_chain cfg_clk_delay [$block findNet cfg_clk]]
+    if {$offset < -0.04} {
+      add_delay_buffer cfg_clk_delay sg13g2_buf_4 [$block findNet cfg_clk] $location
+    } elseif {$offset - $step >= -0.04 && [llength $chain]} {
+      remove_delay_buffer [lindex $chain 0]
+    } else {
+      break
+    }
+    eval $update_command
+    set next [expr {$first + [mean_latency $sample cfg_clk] - $sample_start}]
+    if {abs($next - $offset) > 0.02} {
+      set step [expr {abs($next - $offset)}]
+    }
+    set offset $next
+  }
+
+  # Size the chain's buffers
+  foreach inst [delay_chain cfg_clk_delay [$block findNet cfg_clk]] {
+    if {abs($offset) <= 0.04} break
+    set best [list [[$inst getMaster] getName] $offset]
+    foreach cell $::cells_clock_cells {
+      if {![string match sg13g2_buf_* $cell] || $cell eq [lindex $best 0]} continue
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      eval $update_command
+      set trial [expr {$first + [mean_latency $sample cfg_clk] - $sample_start}]
+      if {abs($trial) < abs([lindex $best 1])} {
+        set best [list $cell $trial]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set offset [lindex $best 1]
+  }
+  eval $update_command
+  set offset [expr {[mean_latency $cfg_pins cfg_clk] - [mean_latency $core_pins core_clk]}]
+  puts [format "clock: %s cfg_clk %+.3f ns from core_clk's mean, %d chain buffers, now %+.3f ns" $label $first \
+    [llength [delay_chain cfg_clk_delay [$block findNet cfg_clk]]] $offset]
+}

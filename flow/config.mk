@@ -4,7 +4,7 @@ DESIGN := epdcch
 LANES ?= 4
 THREADS ?= 4
 # Detailed routing is most of the run and scales with threads
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 7
 
 # Kit and flow platform, read in place
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

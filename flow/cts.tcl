@@ -48,17 +48,16 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# Tell a tree buffer's input
-proc is_tree_buffer {iterm} {
-  return [expr {[[[$iterm getInst] getMaster] getName] in $::cells_clock_cells && [[$iterm getMTerm] getName] eq "A"}]
-}
-
-# Move tree buffers whose parent net would have to go round an SRAM
+# Move tree buffers whose parent net would have to go round an SRAM, or runs over 250 um
 # The tree builder splits the sinks by geometry and ignores the macros, so some of its nets join buffers on
 # opposite sides of the grid RAMs. Metal5 is the only layer over a macro and runs east and west, so such a
 # net detours round the macro's end: run r07 had nets three times their estimated length and 0.3 ns of late
 # clock on them. Each such buffer moves to the nearest net of the same tree and depth that reaches it
-# without crossing a macro, when that is shorter than the detour.
+# without crossing a macro, when that is shorter than the detour. Only nets of the same tree, named by its
+# buffers' suffix, and driven by a tree buffer qualify: run r10 moved a register subtree of 976 flops onto a
+# delay chain of the gate tree at the same depth, which clocked it 0.27 ns late. A buffer over 250 um from
+# its parent moves too, to a net that reaches it in half the length, since r10's latest flops hung on three
+# hops of about 480 um and 0.1 ns each.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -105,22 +104,19 @@ proc is_built_buffer {inst} {
 }
 proc tree_position {net} {
   set depth 0
+  set tree ""
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    regsub {^(clkbuf|delaybuf)_(leaf_)?[0-9_]*} [[$driver getInst] getName] {} tree
+  }
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "" || ![is_built_buffer [$driver getInst]]} {
-      return [list [$net getName] $depth]
+      return [list [$net getName] $tree $depth]
     }
     incr depth
     set net [[[$driver getInst] findITerm A] getNet]
   }
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 proc load_count {net} {
   set count 0
@@ -149,35 +145,38 @@ dict for {net_name position} $tree_nets {
   foreach load [$net getITerms] {
     if {![$load isInputSignal] || ![is_built_buffer [$load getInst]]} continue
     lassign [$load getAvgXY] - x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set detour [clock_detour $x0 $y0 $x1 $y1]
-    if {$detour == 0} continue
+    if {$detour == 0 && $length < 250 * $dbu} continue
     set best ""
-    set best_length [expr {abs($x1 - $x0) + abs($y1 - $y0) + $detour}]
+    set best_length [expr {$detour > 0 ? $length + $detour : $length / 2}]
     dict for {other_name other_position} $tree_nets {
       if {$other_name eq $net_name || $other_position ne $position} continue
       set other [$block findNet $other_name]
       set other_driver [net_driver $other]
       if {$other_driver eq "" || [load_count $other] >= 8} continue
+      if {![string match clkbuf_* [[$other_driver getInst] getName]]} continue
       lassign [$other_driver getAvgXY] - x2 y2
       if {[clock_detour $x2 $y2 $x1 $y1] > 0} continue
-      set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-      if {$length < $best_length} {
+      set other_length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+      if {$other_length < $best_length} {
         set best $other
-        set best_length $length
+        set best_length $other_length
       }
     }
     if {$best eq ""} {
-      puts [format "clock: %s stays on %s, %.0f um of detour" [[$load getInst] getName] $net_name [expr {$detour / $dbu}]]
+      puts [format "clock: %s stays on %s, %.0f um away with %.0f um of detour" [[$load getInst] getName] $net_name \
+        [expr {$length / $dbu}] [expr {$detour / $dbu}]]
       continue
     }
     $load disconnect
     $load connect $best
     incr moved
-    puts [format "clock: %s moved from %s to %s, %.0f um of detour saved" [[$load getInst] getName] $net_name \
-      [$best getName] [expr {$detour / $dbu}]]
+    puts [format "clock: %s moved from %s to %s, %.0f um instead of %.0f um" [[$load getInst] getName] $net_name \
+      [$best getName] [expr {$best_length / $dbu}] [expr {($length + $detour) / $dbu}]]
   }
 }
-puts "clock: $moved tree buffers moved off nets that cross an SRAM"
+puts "clock: $moved tree buffers moved off nets that cross an SRAM or run long"
 
 # Find the tree's last inner nets, whose loads are the buffers of leaf nets
 proc drives_tree_buffer {net} {
@@ -262,103 +261,11 @@ foreach entry $macro_clock_pins {
     $macro_clock_buffer [$feed getName] [expr {[lindex [lsort -real -index 0 $candidates] 0 0] / $dbu}]]
 }
 
-# Delay the gated branches to the free flops' insertion delay
-# The tree builder balances a gated branch by its number of levels, and the clock gate's delay stands in for
-# two or three of them, so gated flops were clocked up to 0.27 ns before the free ones in run r07. Buffers
-# between each clock gate and its branch take up the difference.
+# Balance the gated branches and cfg_clk on placement parasitics
+# The global route stage balances them again on its routes.
 read_tree_constraints
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-proc driving_gate {net} {
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || ![is_tree_buffer $input]} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-proc mean_latency {pins clock_name} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [dict get [clock_pin_latency $pin $clock_name] slow]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-set free_pins {}
-set gated_pins [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} continue
-  set gate [driving_gate [[$inst findITerm CLK] getNet]]
-  if {$gate eq ""} {
-    lappend free_pins $pin
-  } else {
-    dict lappend gated_pins [$gate getName] $pin
-  }
-}
-set free_mean [mean_latency $free_pins core_clk]
-dict for {gate_name pins} $gated_pins {
-  set gate [$block findInst $gate_name]
-  set gate_net [[$gate findITerm GCLK] getNet]
-  lassign [[$gate findITerm GCLK] getAvgXY] - gate_x gate_y
-  set before [mean_latency $pins core_clk]
-  set step 0.0
-  set added 0
-  while {$added < 6} {
-    set mean [mean_latency $pins core_clk]
-    if {$free_mean - $mean < max(0.06, $step / 2)} break
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$gate_net getName] -location [list [expr {$gate_x / $dbu}] \
-      [expr {$gate_y / $dbu}]] -buffer_name ${gate_name}_delay_$added
-    incr added
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set step [expr {[mean_latency $pins core_clk] - $mean}]
-  }
-  puts [format "clock: %s branch of %d flops %.3f ns before the free flops, %d buffers, now %.3f ns" $gate_name \
-    [llength $pins] [expr {$free_mean - $before}] $added [expr {$free_mean - [mean_latency $pins core_clk]}]]
-}
-
-# Delay cfg_clk to core_clk's insertion delay
-# The tree builder sizes each clock alone, and cfg_clk's smaller tree came out 1.6 ns shorter at the slow
-# corner. The clocks are synchronous, so a chain of buffers at the cfg_clk port takes up the difference.
-read_tree_constraints
-estimate_parasitics -placement
-proc mean_flop_latency {clock_name corner} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set latencies [clock_pin_latency $pin $clock_name]
-    if {[dict exists $latencies $corner]} {
-      set sum [expr {$sum + [dict get $latencies $corner]}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-sta::worst_slack_cmd max
-set shortfall [expr {[mean_flop_latency core_clk slow] - [mean_flop_latency cfg_clk slow]}]
-set cfg_port [[$block findBTerm cfg_clk] getBBox]
-set cfg_root [get_pins -of_objects [get_nets cfg_clk] -filter "direction == input"]
-set start [dict get [clock_pin_latency $cfg_root cfg_clk] slow]
-set added 0
-while {[dict get [clock_pin_latency $cfg_root cfg_clk] slow] - $start < $shortfall - 0.04 && $added < 40} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net cfg_clk -location [list [expr {[$cfg_port xMax] / $dbu + 10}] \
-    [expr {[$cfg_port yMin] / $dbu}]] -buffer_name cfg_clk_delay_$added
-  incr added
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-puts [format "clock: %d buffers ahead of the cfg_clk tree for a %.3f ns shortfall" $added $shortfall]
+balance_gated_branches "clock tree" {estimate_parasitics -placement; sta::worst_slack_cmd max}
+balance_cfg_clk "clock tree" {estimate_parasitics -placement; sta::worst_slack_cmd max}
 
 # Legalize the tree buffers
 detailed_placement

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source scripts/clock_report.tcl
 
 # Setup margin at global routing
 # The router's guides fix the layers, and detailed routing adds detours and vias to them: 0.1 ns
@@ -19,6 +20,26 @@ file mkdir $run_dir/reports
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 source $tech_dir/routing.tcl
 
+# Space the long nets apart
+# Coupling to the neighbours of long buses made the routed block 0.3 to 0.5 ns slower than the clock
+# tree stage saw. Twice the spacing on nets whose pins span over 400 um keeps the routed figure near
+# the estimate, which knows no neighbours.
+create_ndr -name long_nets \
+  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
+  -width {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > 400 * [$block getDbUnitsPerMicron]} {
+    assign_ndr -ndr long_nets -net [$net getName]
+    incr spaced
+  }
+}
+puts "global_route: $spaced nets over 400 um spaced apart"
+
 # Route globally
 # The stage stops on any overflow, and the congestion report names the crowded tiles.
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/grt_congestion.rpt -verbose
@@ -31,6 +52,14 @@ report_hold "global route, before repair,"
 # with 2.5 ns slews that placement estimates did not show, so setup is repaired here. Hold waits for the
 # ECO stage: each delay cell here reroutes its neighbourhood, which took over ten minutes for 150 endpoints.
 global_route -start_incremental
+
+# Balance the gated branches and cfg_clk again on the global routes
+# The clock tree stage balanced them on placement estimates, and in run r13 routing spread the gated
+# branches' means from 2.385 to 2.628 ns about the free flops' 2.470 ns.
+balance_gated_branches "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
+balance_cfg_clk "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
+
+# Repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 detailed_placement
@@ -52,6 +81,7 @@ report_hold "global route,"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $run_dir/reports/grt_endpoints.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} > $run_dir/reports/grt_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $run_dir/reports/grt_electrical.txt
+clock_report $run_dir/reports/grt_clock.txt
 set ::stage_setup_margin 0.0
 read_tree_constraints
 estimate_parasitics -global_routing
