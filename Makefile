@@ -11,7 +11,7 @@ STAGE_FILES := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) \
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(shell sed -n 's/^set kit_macro_lefs {\(.*\)}/\1/p' $(TECH_DIR)/kit.tcl 2>/dev/null)
 
-.PHONY: all tech synth unit-sizes floorplan pdn global_place place cts grt drt eco eco_last finish views handoff signoff ci-flow ci \
+.PHONY: all tech synth unit-sizes floorplan pdn global_place place cts grt drt eco eco_last finish pictures views handoff signoff ci-flow ci \
   check-floorplan check-floorplan-bad check-floorplan-bad-die check-sdc signoff-early clean
 
 all: place
@@ -30,7 +30,7 @@ define stage
 	  start=$$(date +%s); \
 	  if ( $(6) ) > $(2)/$(1).log 2>&1; then \
 	    echo $$key > $$stamp; \
-	    grep -h -E '^(synth|unit_sizes|floorplan|timing|scan|place|tech|image|clock|cts|global_route|route|eco|finish|gds|views|pin_order|view_check):' $(2)/$(1).log || true; \
+	    grep -h -E '^(synth|unit_sizes|floorplan|timing|scan|place|tech|image|picture|clock|cts|global_route|route|eco|finish|gds|views|pin_order|view_check):' $(2)/$(1).log || true; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    tail -n 20 $(2)/$(1).log; \
@@ -129,6 +129,17 @@ finish: eco_last
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd image=$(RUN_DIR)/final.png)
 
+# Pictures of the global routes' usage by gcell and of the routed clock nets
+# OpenROAD draws them without a display, from the stored databases.
+PICTURE_RUNTIME = $(abspath $(RUN_DIR))/pictures_runtime
+PICTURE_RUN = XDG_RUNTIME_DIR=$(PICTURE_RUNTIME) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
+pictures: finish
+	$(call stage,pictures,$(RUN_DIR),scripts/layout_pictures.tcl $(RUN_DIR)/6_grt.odb $(RUN_DIR)/final.odb,,\
+	  $(RUN_DIR)/reports/final_clock_nets.png,\
+	  mkdir -p -m 700 $(PICTURE_RUNTIME) && \
+	  PICTURE_KIND=congestion PICTURE_ODB=$(RUN_DIR)/6_grt.odb PICTURE_PNG=$(RUN_DIR)/reports/grt_congestion.png $(PICTURE_RUN) && \
+	  PICTURE_KIND=clock PICTURE_ODB=$(RUN_DIR)/final.odb PICTURE_PNG=$(RUN_DIR)/reports/final_clock_nets.png $(PICTURE_RUN))
+
 # Hand-off views, each timing view and each mode's constraints in a session of its own
 # With several corners loaded, a view takes the slow corner's clock-to-output, which would hide hold at the top.
 VIEW_DIR := $(RUN_DIR)/views
@@ -208,7 +219,7 @@ handoff: views view-check
 # Both parts run whatever the first gives, and the target fails if either fails.
 # A whole run records its figures in runs/signoff.csv, to be committed with its run record
 SIGNOFF_ARGS ?= -j 8 --record
-signoff: views
+signoff: views pictures
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	RUN_DIR=$(RUN_DIR) bash scripts/own_checks.sh || status=1; \
