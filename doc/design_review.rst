@@ -5,7 +5,8 @@ Before design work started, the plan was reviewed against the requirements by wo
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the block's own hazards. Only faults that could be shown
 with a failing case were reported, and the plan was then fixed. Rows 1 to 12 come from the review
-of the first plan and rows 13 to 18 from a second review of the fixed plan. Each fix below is the
+of the first plan and rows 13 to 18 from a second review of the fixed plan. Rows 19 to 23 come from
+the review of the release 1.1 job, which numbers them 13 to 17. Each fix below is the
 rule that the specification now states, so where a later row changed an earlier fix, the earlier
 row points to it. The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Every named bench run passes on the RTL of run r02, and on the netlists in the
@@ -180,6 +181,50 @@ whole sign-off run of r07.
        the abort bit.
      - errors, and two_full with frame_wrap (sixteen DCIs in subframe 5, then subframe 5 of the
        next frame)
+
+   * - 19
+     - The floorplan sized the die from the netlist on every build. About 21 more scan flip-flops
+       (1,300 um2) widen it by two sites to 2,097.60 x 1,398.60 um (2,933,703 um2), outside the
+       die-area window of the limits, so the goals check fails.
+     - high
+     - The frozen outline is an input of the floorplan stage, and the CI floorplan check also
+       compares the die with it.
+     - the CI floorplan check, with ``make check-floorplan-bad-die`` failing on a die two sites
+       wider, and goals in the release run
+   * - 20
+     - With the clock tree stage at its full 0.3 ns, the margins record needs the routed block at
+       0 ns or better before the ECO. Run r13's routed worst path (wr_valid[1] to wr_addr[6],
+       -0.108 ns, launched 0.33 ns after capture) is another family than the occupancy update, so
+       fixing that alone would move 0.408 ns.
+     - high
+     - The routed worst families are named and fixed at their cause: the occupancy register
+       stage, the local write request copy in the mapper and the coded-bit shift ahead of the
+       take, and the gated branches balanced again on global routes.
+     - ``make margins`` on the measuring build r14 and on the release build
+   * - 21
+     - The ECO's rule drop cleared every non-default rule, so a clock rule would have been
+       stripped and rerouted clock nets would have lost it.
+     - high
+     - The ECO drops only the rule named long_nets. The tree keeps the default rule and is
+       balanced again on global-route parasitics instead (see the specification's Clock tree
+       section for the cause of ODB-0445).
+     - the ECO log line that counts the long_nets nets, and the clock reports of the global
+       route stage and the final block
+   * - 22
+     - A new layer RC fit reruns every stage, and with the spacing rule a build takes about five
+       hours, so fit, measure and release in series is about 15 hours, and a setting changed
+       after the release build starts leaves it unlike the flow that ships.
+     - medium
+     - One measuring build with every change, a fit installed only if it beats the installed one
+       on its own database, scripts frozen, then the release build.
+     - the run records of the measuring build r14 and of the release build
+   * - 23
+     - "A failing test stays in as a listed miss" together with a pending list of ``*`` for the
+       bench would let a wrong design land as SIGNOFF OPEN.
+     - medium
+     - A bench, coverage, mutant or scan failure blocks release 1.1, which needs SIGNOFF PASS. A
+       failing test is never removed or changed.
+     - the release run's verdict
 
 The first review also recomputed the memory sizes and address maps, the macro area, the pin
 counts on each edge, the registered SRAM read, the five-edge pipeline, the port budgets, the

@@ -24,6 +24,8 @@ Command                     Result
 ``make place``              floorplan, power grid, placement with scan chains
 ``make finish``             clock tree, routing, the ECO rounds and the final database and GDS
 ``make views``              the hand-off views in ``build/epdcch/views``
+``make pictures``           ``reports/grt_congestion.png``, the global routes' usage by gcell,
+                            and ``reports/final_clock_nets.png``, the routed clock nets
 ``make signoff``            the whole flow, the machine's ``signoff`` command and the project's
                             own checks
 ``make ci-flow``            the flow through global placement, as CI runs it
@@ -81,16 +83,17 @@ What each stage does:
 * synth elaborates and flattens the RTL, names every flop after its register, maps flops and then
   logic with a delay script for the 7.44 ns period, and counts the cells.
 * floorplan removes the synthesis buffers, gives each constant load its own tie cell, replaces
-  every flop by a scan flop, sizes the die, places the macros and the ports and marks the keep-out.
+  every flop by a scan flop, takes the frozen outline, places the macros and the ports and marks
+  the keep-out.
 * pdn builds the supply grid and checks that every supply pin is connected.
 * global_place buffers the ports, places timing-driven, stitches the scan chains by location and
   stops on an unconstrained endpoint.
 * place repairs slew, capacitance, fanout and setup, and legalizes.
-* cts builds the trees, moves tree buffers off nets that would cross an SRAM, delays each gated
-  branch to the free flip-flops' insertion delay, hangs each SRAM on its own clock buffer, delays
-  cfg_clk to core_clk's insertion delay, and repairs setup and then hold at both corners.
-* grt routes globally, repairs slew, capacitance and setup on the global routes, and puts in
-  antenna diodes.
+* cts builds the trees, moves tree buffers off nets that would cross an SRAM or run long, hangs
+  each SRAM on its own clock buffer, delays each gated branch to the free flip-flops' insertion
+  delay and cfg_clk to core_clk's, and repairs setup and then hold at both corners.
+* grt spaces the long nets apart, routes globally, balances the gated branches and cfg_clk again on
+  the global routes, repairs slew, capacitance and setup on them, and puts in antenna diodes.
 * drt routes in detail, stops on any DRC marker, and extracts both corners with OpenRCX.
 * eco repairs what extraction shows on the routed database (see `The ECO stage`_).
 * eco_last strengthens the slow gates of the paths that extraction still leaves short.
@@ -108,8 +111,9 @@ Stage           Settings
 ==============  ===========================================================================
 synth           ``LANES`` (4, the design's value, or 8), mapping for 7,440 ps with
                 sg13g2_buf_4 as the driving cell in ABC's constraints
-floorplan       ``target_utilization`` 0.53 of the core less the keep-out,
-                ``die_aspect`` 1.5, ``core_margin`` 11.34 um, keep-out 0.2 of the width
+floorplan       the frozen outline ``die_width`` 2,096.64 um by ``die_height`` 1,398.60 um,
+                ``target_utilization`` 0.53 of the core less the keep-out (checked, not used
+                to size), ``core_margin`` 11.34 um, keep-out 0.2 of the width
                 by 0.25 of the height, ``macro_plan`` (band and pin edge of each macro),
                 ``macro_pin_channel`` 60 um (40 um at least), ``macro_halo`` 20 um,
                 orientations R0 and MX, ``pin_groups`` (edge and span of each port group),
@@ -122,7 +126,9 @@ place           slew and capacitance repaired with 20% in hand
 cts             sink clusters of 8 within 60 um, buffers at most 100 um apart, root buffer
                 sg13g2_buf_16, SRAM clock buffers sg13g2_buf_4, hold margin 0.05 ns
 grt             Metal2 to Metal5, capacity reduced by 65% on Metal2, 50% on Metal3 and
-                15% on Metal4 and Metal5, 50 congestion iterations, antenna ratio margin 20%
+                15% on Metal4 and Metal5, the rule long_nets (twice the spacing on Metal2 to
+                Metal5) on nets whose pins span over 400 um, 50 congestion iterations, antenna
+                ratio margin 20%
 drt             Metal2 to Metal5, 64 iterations at most
 eco             slew and capacitance margin 10%, setup margin 0.05 ns, hold margin 0.02 ns
 ==============  ===========================================================================
@@ -168,7 +174,8 @@ Thread counts
 
 OpenROAD's results depend on its thread count, so the flow pins it. ``THREADS`` (default 4) is
 passed to every OpenROAD stage except detailed routing and the ECO, which take
-``ROUTE_THREADS`` (default 8), because detailed routing is most of the run time. Run r12 rebuilt
+``ROUTE_THREADS`` (default 7, 8 until release 1.0), because detailed routing is most of the run
+time. Run r12 rebuilt
 release 1.0 from an empty folder at these counts and repeated run r08's and r10's figures exactly,
 with another build on the machine. The technology
 set-up and the floorplan check run without a thread setting. The project's checks (``make rc-fit``, ``correlation``, ``margins``)
@@ -248,8 +255,10 @@ clean rebuild at release 1.0's commit.
 A non-default rule on some nets needs care in the ECO. Run r13 spaced the long nets apart at global
 routing, and global routing cleared its last overflow by dropping that rule on 46 nets, which the
 database does not keep. The ECO's incremental global route then found the rule's nets over
-capacity and stopped on GRT-0232. The commits of r13 (not in release 1.0) drop every net's rule
-before the ECO's reroute, since the ECO reroutes only the nets that it changes.
+capacity and stopped on GRT-0232. The commits of r13 dropped every net's rule
+before the ECO's reroute, since the ECO reroutes only the nets that it changes. From release 1.1
+on it drops only the rule named long_nets, so that any other rule stays, and its log counts the
+nets.
 
 The ECO stage works on the frozen netlist's database. The RTL, the constraints and the scripts of
 earlier stages stay as they are, so make can always rebuild the database that the ECO starts from.

@@ -507,6 +507,34 @@ in a die of 2,096.64 x 1,398.60 um, at 52.99% of the core less the keep-out. Thi
 one that joins the limits. A later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded with it.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes three places in the RTL, each because a stage report showed repair stopping
+there. None of them changes what is seen at the ports or in the registers.
+
+==========================  =====================================================  ====================================
+Unit                        Change                                                 Reason
+==========================  =====================================================  ====================================
+ereg_mapper                 The selected slot, the write flag, the record half      Placement (+0.186 ns) and the clock
+                            and the candidate word are registered one cycle         tree stage (+0.084 ns) stopped on
+                            ahead of the 16-way decode that sets the occupancy      the record update in release 1.0,
+                            records. The job end waits for that register's last     against the 0.3 ns that each
+                            write as well, so no reader sees a record before it     carries
+                            is complete.
+ereg_mapper                 A local copy of the write request (``wr_pending``,      The routed block's worst path in run
+                            ``wr_bank``) drives the write handshake, so             r13 was wr_valid[1] to wr_addr[6]
+                            ``wr_valid`` only drives the long wires to the bank     (-0.108 ns), where wr_valid's flip-
+                            queues.                                                 flop drove 0.18 pF of wire
+symbol_source               The arriving coded word is shifted by the fill before   The placement's next family ran from
+                            the take, and the take then only selects the word or    map_dci_done and sym_ready through
+                            the same word two bits lower.                           the take into the 64-bit shift
+==========================  =====================================================  ====================================
+
+The record register adds 22 scan flip-flops (about 1,300 um2). Since the die is an input of the
+floorplan from this point on (see `Floorplan`_), the outline stays as frozen and the utilization
+at the floorplan becomes 53.08%.
+
 Drain and latency
 ~~~~~~~~~~~~~~~~~
 
@@ -603,11 +631,14 @@ cfg_clk edge coincides with a core_clk edge.
 Floorplan
 ---------
 
-The die follows from the utilization formula in `Macro area and die`_. The floorplan stage
-measures the cells with their scan flip-flops and the macros, divides by 0.53, and searches for
-the die width at which the core less the keep-out holds that area, with the height at two thirds
-of the width. The core margin is 11.34 um, rounded up to whole sites (11.52 um) and rows (11.34
-um), and the core is snapped to whole sites and rows. The keep-out takes a fifth of the die's
+The die followed from the utilization formula in `Macro area and die`_ until RTL freeze. The
+cells with their scan flip-flops and the macros were divided by 0.53, and the die width was the one
+at which the core less the keep-out holds that area, with the height at two thirds of the width.
+From release 1.1 on, the floorplan stage takes the frozen outline (``die_width`` and
+``die_height`` in flow/settings.tcl) as an input and reports the utilization that results, so
+that a later netlist cannot move the die out of the limits' window. The CI floorplan check compares
+the die with the outline. The core margin is 11.34 um, rounded up to whole sites (11.52 um) and
+rows (11.34 um), and the core is snapped to whole sites and rows. The keep-out takes a fifth of the die's
 width and a quarter of its height, measured from the die's corner, so inside the core it is a
 little smaller than the plan's W / 5 by H / 4.
 
@@ -791,6 +822,18 @@ chose buf_16 for every stage. Leaf clusters take at most eight sinks within 60 u
 fanout limit of 8 holds on clock nets too, and buffers are at most 100 um apart. Levels are
 balanced. The tree routes on Metal2 to Metal5 with the default rule.
 
+The tree is built with ``-apply_ndr none`` because repair after a tree with a non-default rule
+stopped on ODB-0445 ("No undo_updateField support for type dbTechNonDefaultRule"). The cause is in
+OpenROAD's journal. Buffering a net that carries a rule copies the rule onto the new net, and that
+change is journalled under the rule's type instead of the net's. When repair_timing rolls back a
+pass that did this, the undo does not know the type and stops. A rule given to the clock nets
+after the tree and its repair survived repair_design, both kinds of repair_timing and
+insert_buffer on run r13's clock tree database, since repair never buffers a clock net inside a
+journal. The same hazard stands for the long_nets rule on signal nets, which setup repair at
+global routing may buffer (it did not roll such a pass back in r13). The tree keeps the
+default rule, and its branches are balanced again on the global routes instead (see Gated
+branches below).
+
 Nets across the SRAMs. The builder splits the sinks by geometry and does not see the macros, so a
 few of its nets join buffers on opposite sides of the grid RAMs. No vertical layer crosses a macro
 (Metal5, the only layer above it, runs east and west), so such a net is routed round the macro's
@@ -804,7 +847,10 @@ Gated branches. A clock gate stands in for two or three buffer stages of delay, 
 balances a gated branch by its number of levels, so gated flip-flops came out up to 0.22 ns before
 the free ones. After the tree is built, sg13g2_buf_8 cells between each clock gate and its branch
 (at most six) bring the branch's mean insertion delay to within 0.06 ns of the free flip-flops' mean,
-or half a buffer's delay.
+or half a buffer's delay. Placement parasitics do not see the routes, and in run r13 the routed
+branches' means spread from 2.385 to 2.628 ns about the free flip-flops' 2.470 ns. From release
+1.1 on, the global route stage therefore balances the branches again on the global routes, adding
+a buffer at a gate whose branch is early or taking out its newest one where the branch is late.
 
 The RTL places 15 clock gates (sg13g2_slgcp_1 in ``clock_gate``, test enable from scan_en): four
 lanes, the weight cache halves, the output, skid, stage and tag registers of the precoder, three
@@ -823,7 +869,11 @@ cfg_clk alignment. The tree builder sizes each clock alone, and cfg_clk's tree o
 comes out shorter than core_clk's of about 7,600. Paths between the two clocks are timed as
 synchronous, so the difference would be skew on every one of them. The clock tree stage measures
 the mean insertion delay of each clock's flip-flops at the slow corner and puts sg13g2_buf_4 cells
-one after another at the cfg_clk port until the chain makes up the shortfall to within 0.04 ns.
+one after another at the cfg_clk port. Each cell adds about 0.13 ns, more than the 0.04 ns aim,
+and in run r13 the chain ended 0.09 ns late. The chain is therefore built to end late by less than
+one step, and its cells are then sized up to buf_8 or buf_16, nearest the port first, while that
+brings cfg_clk's mean nearer core_clk's. The global route stage does the same again on the global
+routes.
 
 Skew and insertion targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
