@@ -176,11 +176,38 @@ proc remove_delay_buffer {inst} {
   }
 }
 
+# Move a clock pin one level up its tree, onto the net ahead of its tree buffer
+# Returns 1 when the pin moved. The net ahead takes it only while it has fewer than eight loads.
+proc hop_clock_pin {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || ![is_tree_buffer $input]} {
+    return 0
+  }
+  set parent [$input getNet]
+  set loads 0
+  foreach load [$parent getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 8} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  return 1
+}
+
 # Delay each gated branch to the free flops' insertion delay
 # The tree builder balances a gated branch by its number of levels, and a clock gate stands in for two or three
 # of them. Each pass adds an sg13g2_buf_8 at a gate whose flops are clocked early, or takes out the newest such
 # buffer where they are late, until every branch's mean is within the larger of 0.06 ns and half a step of the
-# free flops' mean. The update command refreshes parasitics and timing after each pass.
+# free flops' mean. A late branch without such buffers moves its gate's clock pin one tree level up. The update
+# command refreshes parasitics and timing after each pass.
 proc balance_gated_branches {label update_command} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -209,6 +236,7 @@ proc balance_gated_branches {label update_command} {
     dict set steps $gate_name 0.1
   }
   set first $offsets
+  set hops [dict create]
   for {set pass 0} {$pass < 6} {incr pass} {
     set changed {}
     dict for {gate_name pins} $gated_pins {
@@ -221,6 +249,9 @@ proc balance_gated_branches {label update_command} {
         lappend changed $gate_name
       } elseif {$offset > $window && [llength [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]]]} {
         remove_delay_buffer [lindex [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]] 0]
+        lappend changed $gate_name
+      } elseif {$offset > $window && [hop_clock_pin [$gate findITerm CLK]]} {
+        dict incr hops $gate_name
         lappend changed $gate_name
       }
     }
@@ -239,9 +270,10 @@ proc balance_gated_branches {label update_command} {
 
   # Report each branch
   dict for {gate_name pins} $gated_pins {
-    puts [format "clock: %s %s branch of %d flops %+.3f ns from the free flops, %d delay buffers, now %+.3f ns" $label \
-      $gate_name [llength $pins] [dict get $first $gate_name] \
-      [llength [delay_chain ${gate_name}_delay [[[$block findInst $gate_name] findITerm GCLK] getNet]]] \
+    set hopped [expr {[dict exists $hops $gate_name] ? [dict get $hops $gate_name] : 0}]
+    puts [format "clock: %s %s branch of %d flops %+.3f ns from the free flops, %d delay buffers, %d levels up, now %+.3f ns" \
+      $label $gate_name [llength $pins] [dict get $first $gate_name] \
+      [llength [delay_chain ${gate_name}_delay [[[$block findInst $gate_name] findITerm GCLK] getNet]]] $hopped \
       [dict get $offsets $gate_name]]
   }
 }

@@ -59,6 +59,12 @@ global_route -start_incremental
 balance_gated_branches "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
 balance_cfg_clk "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
 
+# Clear the estimator's list of changed nets
+# Nets that the balancing added or removed stay listed after a global-route estimate, and repair_design then
+# stops on EST-0104. A placement estimate clears the list, and the global-route estimate is taken again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # Repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
