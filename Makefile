@@ -264,13 +264,15 @@ check-floorplan-bad-die:
 	@grep 'FAIL' $(RUN_DIR)/check_floorplan_bad_die.log
 	@echo "check-floorplan-bad-die: the check failed on a die off the frozen outline, as it must"
 
-# Run the flow through global placement, as CI does
-ci-flow: global_place check-sdc
-	$(MAKE) check-floorplan CHECK_ODB=$(RUN_DIR)/4_1_global.odb
+# Run the flow through detailed placement, as CI does
+# The floorplan check reads the legal placement: global placement may leave a cell's centre a fraction of a
+# micron inside the keep-out, as it did in run r14, and detailed placement moves it out.
+ci-flow: place check-sdc
+	$(MAKE) check-floorplan CHECK_ODB=$(RUN_DIR)/4_place.odb
 
 # Check constraints on the placed database
-signoff-early: global_place
-	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/4_1_global.odb
+signoff-early: place
+	signoff run signoff/$(DESIGN).toml --early $(RUN_DIR)/4_place.odb
 
 # Run the landing checks
 ci:

@@ -28,7 +28,7 @@ Command                     Result
                             and ``reports/final_clock_nets.png``, the routed clock nets
 ``make signoff``            the whole flow, the machine's ``signoff`` command and the project's
                             own checks
-``make ci-flow``            the flow through global placement, as CI runs it
+``make ci-flow``            the flow through detailed placement, as CI runs it
 ``make clean``              removes the run folder and the technology set-up
 ==========================  ==================================================================
 

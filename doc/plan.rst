@@ -850,7 +850,10 @@ the free ones. After the tree is built, sg13g2_buf_8 cells between each clock ga
 or half a buffer's delay. Placement parasitics do not see the routes, and in run r13 the routed
 branches' means spread from 2.385 to 2.628 ns about the free flip-flops' 2.470 ns. From release
 1.1 on, the global route stage therefore balances the branches again on the global routes, adding
-a buffer at a gate whose branch is early or taking out its newest one where the branch is late.
+a buffer at a gate whose branch is early or taking out its newest one where the branch is late. A
+late branch with no such buffer left moves its gate's clock pin one tree level up, onto the net
+ahead of its leaf buffer, which brings it about 0.12 ns earlier. At run r14's global routes the
+mapper's and the snapshots' branches were up to 0.27 ns late in this way.
 
 The RTL places 15 clock gates (sg13g2_slgcp_1 in ``clock_gate``, test enable from scan_en): four
 lanes, the weight cache halves, the output, skid, stage and tag registers of the precoder, three

@@ -54,7 +54,7 @@ step cases_fresh bash -c 'python3 model/make_cases.py >/dev/null && git diff --e
 step xcheck scripts/xcheck
 step function signoff_step build/ci/function.log run signoff/epdcch.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function -j 6
 step flow flow_done
-step early signoff_step build/ci/early.log run signoff/epdcch.toml --early build/epdcch/4_1_global.odb --out build/ci/early
+step early signoff_step build/ci/early.log run signoff/epdcch.toml --early build/epdcch/4_place.odb --out build/ci/early
 step floorplan make check-floorplan
 step floorplan_catches make check-floorplan-bad
 step floorplan_die_catches make check-floorplan-bad-die

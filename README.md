@@ -112,8 +112,9 @@ bash .ci/run
 
 It runs `make ci`: the reference model's own checks, a check that the committed test cases are
 what the model generates, the four-state check after reset, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on
-the placed database, and the floorplan and scan check (also once on a bad input, which must fail).
+lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on
+the placed database, and the floorplan and scan check (also on two bad inputs, a port group on the
+wrong edge and a die off the frozen outline, each of which must fail).
 It ends with a line `N passed, N failed`.
 
 ## Building
@@ -129,7 +130,7 @@ It ends with a line `N passed, N failed`.
 | `make prove-mutants` | formal proofs that the surviving mutants equal the RTL at their ports (`make prove-mutants-bad` shows one failing) |
 | `make signoff` | the whole flow, then `signoff run -j 8 --record` and the project's own checks: four-state check, scan shift on the final netlist, floorplan and scan check, skew, insertion delay and utilization of the final block, layer RC fit into the run folder, correlation and stage margin |
 | `make scan-shift`, `make rc-fit`, `make correlation`, `make margins` | the project's own checks on the placed or routed block |
-| `make ci-flow` | the flow through global placement, as CI runs it |
+| `make ci-flow` | the flow through detailed placement, as CI runs it |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `scripts/run_bench.sh` | every bench run in Verilator, for local work |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
