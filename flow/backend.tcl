@@ -207,7 +207,8 @@ proc hop_clock_pin {iterm} {
 # of them. Each pass adds an sg13g2_buf_8 at a gate whose flops are clocked early, or takes out the newest such
 # buffer where they are late, until every branch's mean is within the larger of 0.06 ns and half a step of the
 # free flops' mean. A late branch without such buffers moves its gate's clock pin one tree level up. The update
-# command refreshes parasitics and timing after each pass.
+# command refreshes parasitics and timing after each pass, and must clear the estimator's list of changed nets
+# (a placement estimate does).
 proc balance_gated_branches {label update_command} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -238,19 +239,33 @@ proc balance_gated_branches {label update_command} {
   set first $offsets
   set hops [dict create]
   for {set pass 0} {$pass < 6} {incr pass} {
-    set changed {}
+    # Add buffers first, since insert_buffer stops on EST-0104 once a direct database edit has left
+    # changed nets that no estimate has seen
+    set early {}
+    set late {}
     dict for {gate_name pins} $gated_pins {
       set offset [dict get $offsets $gate_name]
       set window [expr {max(0.06, [dict get $steps $gate_name] / 2)}]
-      set gate [$block findInst $gate_name]
       if {$offset < -$window} {
-        lassign [[$gate findITerm GCLK] getAvgXY] - x y
-        add_delay_buffer ${gate_name}_delay sg13g2_buf_8 [[$gate findITerm GCLK] getNet] [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        lappend early $gate_name
+      } elseif {$offset > $window} {
+        lappend late $gate_name
+      }
+    }
+    set changed {}
+    foreach gate_name $early {
+      set gate [$block findInst $gate_name]
+      lassign [[$gate findITerm GCLK] getAvgXY] - x y
+      add_delay_buffer ${gate_name}_delay sg13g2_buf_8 [[$gate findITerm GCLK] getNet] [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      lappend changed $gate_name
+    }
+    foreach gate_name $late {
+      set gate [$block findInst $gate_name]
+      set chain [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]]
+      if {[llength $chain]} {
+        remove_delay_buffer [lindex $chain 0]
         lappend changed $gate_name
-      } elseif {$offset > $window && [llength [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]]]} {
-        remove_delay_buffer [lindex [delay_chain ${gate_name}_delay [[$gate findITerm GCLK] getNet]] 0]
-        lappend changed $gate_name
-      } elseif {$offset > $window && [hop_clock_pin [$gate findITerm CLK]]} {
+      } elseif {[hop_clock_pin [$gate findITerm CLK]]} {
         dict incr hops $gate_name
         lappend changed $gate_name
       }

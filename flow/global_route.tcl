@@ -56,14 +56,12 @@ global_route -start_incremental
 # Balance the gated branches and cfg_clk again on the global routes
 # The clock tree stage balanced them on placement estimates, and in run r13 routing spread the gated
 # branches' means from 2.385 to 2.628 ns about the free flops' 2.470 ns.
-balance_gated_branches "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
-balance_cfg_clk "global route" {estimate_parasitics -global_routing; sta::worst_slack_cmd max}
-
-# Clear the estimator's list of changed nets
-# Nets that the balancing added or removed stay listed after a global-route estimate, and repair_design then
-# stops on EST-0104. A placement estimate clears the list, and the global-route estimate is taken again.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# Nets that the balancing adds, removes or reconnects stay in the estimator's list of changed nets after a
+# global-route estimate, and the next insert_buffer or repair then stops on EST-0104. Each update therefore
+# takes a placement estimate, which clears the list, before the global-route estimate.
+set grt_update {estimate_parasitics -placement; estimate_parasitics -global_routing; sta::worst_slack_cmd max}
+balance_gated_branches "global route" $grt_update
+balance_cfg_clk "global route" $grt_update
 
 # Repair
 repair_design -slew_margin 20 -cap_margin 20
