@@ -364,11 +364,17 @@ SRAM clock buffers         ``flow/cts.tcl``             The tree builder clocked
 Tree nets off the SRAMs    ``flow/cts.tcl``             The tree builder drew nets straight across
                                                         the grid RAMs, and their routes went round
                                                         the macros' ends, 0.3 ns late.
-Gated branch delay         ``flow/cts.tcl``             The tree builder balances gated branches by
-                                                        levels, and they came out early.
+Gated branch delay         ``flow/backend.tcl``, run    The tree builder balances gated branches by
+                           by ``flow/cts.tcl`` and      levels, and they came out early. Routing moved
+                           ``flow/global_route.tcl``    them again, so the global route stage balances
+                                                        them once more on its routes.
+Changed-net list           ``flow/global_route.tcl``    After direct database edits, a global-route
+                                                        estimate leaves the changed nets listed, and
+                                                        insert_buffer and repair stop on EST-0104. A
+                                                        placement estimate clears the list.
 Shared tie cells           ``flow/place.tcl``           repair_tie_fanout gave each of 9,800
                                                         constant loads a tie cell of its own.
-cfg_clk delay chain        ``flow/cts.tcl``             cfg_clk's smaller tree came out shorter than
+cfg_clk delay chain        ``flow/backend.tcl``         cfg_clk's smaller tree came out shorter than
                                                         core_clk's, and the clocks are timed as
                                                         synchronous.
 Scan-enable hold           ``flow/backend.tcl``         The flow constraints' hold multicycle at

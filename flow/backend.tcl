@@ -134,8 +134,8 @@ proc mean_latency {pins clock_name} {
 }
 
 # List a delay chain from its driver's net, newest buffer first
-# insert_buffer puts each new buffer next to the driver and appends a number to the name that it is given,
-# so the chain is found by following single loads whose names begin with the prefix.
+# Each new buffer goes next to the driver, so the chain is found by following single loads whose names begin
+# with the prefix.
 proc delay_chain {prefix net} {
   set chain {}
   while {$net ne "NULL"} {
@@ -154,10 +154,29 @@ proc delay_chain {prefix net} {
   return $chain
 }
 
-# Add a delay buffer next to a net's driver
+# Add a delay buffer next to a net's driver, taking over all of the net's loads
+# The buffer is made in the database directly and legalized with the stage's next detailed placement:
+# insert_buffer crashed in its own legalization at global routing (SIGFPE in Opendp::pointOffMacro).
 proc add_delay_buffer {prefix cell net location} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set index [llength [delay_chain $prefix $net]]
-  insert_buffer -buffer_cell $cell -net [$net getName] -location $location -buffer_name ${prefix}_$index
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$index]
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${prefix}_${index}_net]
+  $output setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
 }
 
 # Take a delay buffer out, joining its loads to its input net
@@ -239,8 +258,7 @@ proc balance_gated_branches {label update_command} {
   set first $offsets
   set hops [dict create]
   for {set pass 0} {$pass < 6} {incr pass} {
-    # Add buffers first, since insert_buffer stops on EST-0104 once a direct database edit has left
-    # changed nets that no estimate has seen
+    # Sort the branches into early and late ones
     set early {}
     set late {}
     dict for {gate_name pins} $gated_pins {

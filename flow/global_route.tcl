@@ -57,7 +57,7 @@ global_route -start_incremental
 # The clock tree stage balanced them on placement estimates, and in run r13 routing spread the gated
 # branches' means from 2.385 to 2.628 ns about the free flops' 2.470 ns.
 # Nets that the balancing adds, removes or reconnects stay in the estimator's list of changed nets after a
-# global-route estimate, and the next insert_buffer or repair then stops on EST-0104. Each update therefore
+# global-route estimate, and the next repair then stops on EST-0104. Each update therefore
 # takes a placement estimate, which clears the list, before the global-route estimate.
 set grt_update {estimate_parasitics -placement; estimate_parasitics -global_routing; sta::worst_slack_cmd max}
 balance_gated_branches "global route" $grt_update
