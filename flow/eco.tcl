@@ -94,20 +94,6 @@ if {$repair} {
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
   source $tech_dir/routing.tcl
 
-  # Drop the long nets' spacing rule for the reroute
-  # Global routing cleared its last overflow by dropping the rule on a few nets, which the database does not
-  # keep, so the incremental router found the rule's nets over capacity and stopped on GRT-0232 (run r13). The
-  # ECO reroutes only the nets that it changes, and the routed wires of the others keep their spacing.
-  # Other rules, such as a clock's, stay.
-  set spaced 0
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "long_nets"} {
-      $net setNonDefaultRule NULL
-      incr spaced
-    }
-  }
-  puts "eco: long_nets rule dropped from $spaced nets for the reroute"
   global_route -start_incremental
 
   # Estimate changed nets from their global routes

@@ -20,26 +20,6 @@ file mkdir $run_dir/reports
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 source $tech_dir/routing.tcl
 
-# Space the long nets apart
-# Coupling to the neighbours of long buses made the routed block 0.3 to 0.5 ns slower than the clock
-# tree stage saw. Twice the spacing on nets whose pins span over 400 um keeps the routed figure near
-# the estimate, which knows no neighbours.
-create_ndr -name long_nets \
-  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
-  -width {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
-set spaced 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] > 400 * [$block getDbUnitsPerMicron]} {
-    assign_ndr -ndr long_nets -net [$net getName]
-    incr spaced
-  }
-}
-puts "global_route: $spaced nets over 400 um spaced apart"
-
 # Route globally
 # The stage stops on any overflow, and the congestion report names the crowded tiles.
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/reports/grt_congestion.rpt -verbose
