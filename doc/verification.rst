@@ -39,11 +39,12 @@ was seen to fail once on a copy of the RTL with one reset removed.
 Mutants that survive
 --------------------
 
-The mutant check catches 27 of 30 mutants over all modules and 17 of 20 in control logic. Each of
-the six survivors was also applied by hand to a copy of the RTL and run through every bench run and
+The mutant check catches 27 of 30 mutants over all modules and 17 of 20 in control logic, on
+release 1.0's RTL and again on release 1.1's, with the same six survivors. On release 1.0's RTL
+each survivor was also applied by hand to a copy of the RTL and run through every bench run and
 through core resets one and two edges long, swept across the ``workload``, ``two_full`` and
 ``after_core_reset`` cases. With flip-flops starting at zero, at one and at random, every output
-port of the mutant matched the RTL in every cycle.
+port of the mutant matched the RTL in every cycle. That sweep was not repeated on release 1.1's RTL.
 
 Formal proofs
 ~~~~~~~~~~~~~
@@ -78,20 +79,20 @@ undefined in the RTL, reads as zero in both copies. The lane count is 4, as in `
 ======  ==================  ==============================  ==============================  =========  =========
 Mutant  Place               Scope                           Method                          Result     Time (s)
 ======  ==================  ==============================  ==============================  =========  =========
-2       dci_encoder, k_len  dci_encoder                     pdr                             proved     222
-3       precoder,           precoder                        lemma by pdr, then k-induction  proved     24 + 151
+2       dci_encoder, k_len  dci_encoder                     pdr                             proved     176
+3       precoder,           precoder                        lemma by pdr, then k-induction  proved     33 + 212
         u_gate_current
-21      scatter_arbiter,    core, without dmrs_gen and      lemma by k-induction, then      undecided  61 + 300
-        count               weight_store                    proof timed out, bmc 10                    + 120
+21      scatter_arbiter,    core, without dmrs_gen and      lemma by k-induction, then      undecided  92 + 300
+        count               weight_store                    proof timed out, bmc 9                     + 120
                                                             cycles clean
-92      ereg_mapper,        core, without desc_queue,       proof timed out, bmc 11         undecided  300 + 120
+92      ereg_mapper,        core, without desc_queue,       induction step failed, bmc 10   undecided  64 + 120
         occ_entry           dci_encoder, dmrs_gen and       cycles clean
                             weight_store
-102     symbol_source,      core, with ereg_mapper and      lemma by pdr, then k-induction  proved     16 + 67
+103     symbol_source,      core, with ereg_mapper and      lemma by pdr, then k-induction  proved     24 + 95
         queue_job           symbol_source only
-104     ereg_mapper,        core, without scatter_arbiter,  lemma and proof timed out,      undecided  300 + 300
-        u_gate_candidate    dmrs_gen, weight_store and      bmc 10 cycles clean                        + 120
-                            precoder
+105     ereg_mapper,        core, without scatter_arbiter,  lemma timed out, induction      undecided  300 + 64
+        u_gate_candidate    dmrs_gen, weight_store and      step failed, bmc 9 cycles                  + 120
+                            precoder                        clean
 ======  ==================  ==============================  ==============================  =========  =========
 
 Times are wall-clock times of one run on three cores. The script fails unless every survivor is
@@ -99,13 +100,13 @@ proved. It was seen to fail once on a difference: ``make prove-mutants-bad`` app
 the same draw (``cfg_regs.v``, ar_room no longer waits for s_axi_rready, which the ``registers``
 run kills), and the proof reports s_axi_arready differing four cycles after reset.
 
-The results in the table were produced by ``scripts/prove_mutants`` with its default settings, run
-for one or a few mutants at a time (for example ``scripts/prove_mutants 21``). ``make
-prove-mutants`` runs all six in turn. One such run at commit 6e37a7e, from an empty build folder,
-took 36 minutes on three cores and gave the same results (mutant 2 proved in 188 s, 3 in 30 + 161
-s, 102 in 18 + 74 s, and 21, 92 and 104 undecided with 9, 11 and 9 bounded cycles clean), and it
-ended with PROVE_MUTANTS FAIL because three survivors are undecided. The sign-off mutant check still counts all six as
-survivors, and its figures above are unchanged. The reasons for each survivor, and what the proof
+The table comes from one ``make prove-mutants`` run at commit 33996c3 (the RTL of release 1.1),
+which took 29 minutes on three cores and ended with PROVE_MUTANTS FAIL, because three survivors are
+undecided. Release 1.0's RTL gave the same three proved and three undecided (run at commit
+6e37a7e), with survivors 103 and 105 numbered 102 and 104 in that draw. In release 1.1 the
+induction step of mutants 92 and 105 failed on ``occ_word_q``, the occupancy register stage's
+candidate word, which holds a different entry's word in the two copies while the marking runs. The
+sign-off mutant check counts all six as survivors. The reasons for each survivor, and what the proof
 showed, are given below.
 
 ``dci_encoder.v``, k_len (survivor 2)
@@ -148,15 +149,15 @@ showed, are given below.
     6, 3, 0, 5, 2, 7 instead of 0 to 7. It still starts in M_MARK, ends after eight cycles and
     visits each entry once. The marks are ORed into the record of the DCI's own grid half, which is
     read only when that half drains. The drain starts after map_done, which waits for the marking
-    to end, and the walk of a DCI takes longer than eight cycles, so the next M_MARK never cuts the
-    marking short.
+    and its register stage to end, and the walk of a DCI takes longer than nine cycles, so the next
+    M_MARK never cuts the marking short.
     This is still undecided. During the marking the record of the DCI's half differs between the
-    copies, and the proof asserts each half's record equal whenever that half is not being marked.
-    Neither engine decided this within 300 s. The induction step failed on the record of half 1,
+    copies, and the proof asserts each half's record equal whenever that half is not being marked
+    or written by the register stage. The induction step failed on the stage's candidate word,
     because nothing in the miter ties the progress of the marking in one copy to that in the other.
-    The bounded check found no difference in the 11 cycles from reset that it reached.
+    The bounded check found no difference in the 10 cycles from reset that it reached.
 
-``symbol_source.v``, queue_job (survivor 102)
+``symbol_source.v``, queue_job (survivor 103)
     The mutant drops the write of the second job entry when a job arrives while the first entry is
     still valid and none leaves. The mapper takes a job only in M_IDLE, which it enters on the edge
     that also raises map_dci_done for the DCI before. A new job therefore always arrives in the
@@ -165,7 +166,7 @@ showed, are given below.
     and a queue entry is valid, map_dci_done is high, so the changed branch is never reached. With
     the lemma, every register of both copies stays equal, and k-induction closes.
 
-``ereg_mapper.v``, u_gate_candidate (survivor 104)
+``ereg_mapper.v``, u_gate_candidate (survivor 105)
     With the reset term inverted, the candidate register loads in every cycle outside reset instead
     of only in M_SETUP, and keeps its value through a reset. Its inputs are the job fields taken in
     M_IDLE and the set fields of that job's snapshot, which stay fixed from M_SETUP until the
