@@ -22,6 +22,7 @@ r11    6992cf9*  routed, no ECO     4            +0.249    0         -0.060    0
 r12    e212586   signed off         4            +0.137    0         +0.020    0         0      1,026,680
 r13    c6932ec*  finished           4            +0.225    0         +0.021    0         0      1,025,960
 r14    11c7482*  clock tree         4            +0.314    0         +0.045    -         -      1,029,478
+r15    be9b337*  routed, no ECO     4            -0.509    -2.304    -0.010    0         0      1,030,149
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -37,6 +38,8 @@ spacing changes to r12's flow. Its ECO stopped on a congestion error, and the EC
 after it were rerun on its routed database with the fix of commit e30563f (marked with an asterisk; its record
 says how far they got). r14 is the first measuring build of release 1.1: its global route stage
 stopped three times and was fixed at commits 7fce064, 0de1fb6 and 16c3de8 (asterisk), and it was
-stopped there once the spacing rule was dropped. The whole sign-off runs of r04 to r07, r10 and r12 and their figures are in
+stopped there once the spacing rule was dropped. r15 took r14's build through placement (asterisk)
+and ran the same flow without the spacing rule from the clock tree stage to detailed routing. The
+whole sign-off runs of r04 to r07, r10 and r12 and their figures are in
 each run's record. The last run started with ``--record`` (r12) wrote ``signoff.csv`` in this
 folder.
