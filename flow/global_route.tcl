@@ -43,7 +43,11 @@ set grt_update {estimate_parasitics -placement; estimate_parasitics -global_rout
 balance_gated_branches "global route" $grt_update
 balance_cfg_clk "global route" $grt_update
 
-# Repair
+# Repair with a slew limit of 1 ns
+# In run r15 the routed block's worst paths ran through single gates that drove 0.1 to 0.4 pF of long wire
+# with slews of 1 to 2.4 ns, which the global-route estimate had read lighter. A tighter slew limit buffers
+# such wires here, where the routes are known, so that the remaining estimate error costs little.
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 detailed_placement
