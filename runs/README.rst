@@ -23,6 +23,8 @@ r12    e212586   signed off         4            +0.137    0         +0.020    0
 r13    c6932ec*  finished           4            +0.225    0         +0.021    0         0      1,025,960
 r14    11c7482*  clock tree         4            +0.314    0         +0.045    -         -      1,029,478
 r15    be9b337*  routed, no ECO     4            -0.509    -2.304    -0.010    0         0      1,030,149
+r16    02005b0   first ECO round    4            -0.039    -0.085    -0.010    0         0      1,031,283
+r17    e20fae0*  routed, no ECO     4            +0.360    0         -0.407    0         0      1,046,100
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -39,7 +41,10 @@ after it were rerun on its routed database with the fix of commit e30563f (marke
 says how far they got). r14 is the first measuring build of release 1.1: its global route stage
 stopped three times and was fixed at commits 7fce064, 0de1fb6 and 16c3de8 (asterisk), and it was
 stopped there once the spacing rule was dropped. r15 took r14's build through placement (asterisk)
-and ran the same flow without the spacing rule from the clock tree stage to detailed routing. The
+and ran the same flow without the spacing rule from the clock tree stage to detailed routing. r16
+is a clean rebuild at the release candidate's commit, which repeated r15 figure for figure and was
+stopped in its first ECO round. r17 took r16's build through the clock tree stage (asterisk) and
+ran global and detailed routing with a 1 ns slew limit for the repair at global routing. The
 whole sign-off runs of r04 to r07, r10 and r12 and their figures are in
 each run's record. The last run started with ``--record`` (r12) wrote ``signoff.csv`` in this
 folder.

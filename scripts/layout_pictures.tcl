@@ -10,7 +10,7 @@ proc draw {path shown hidden} {
   foreach control $hidden {
     lappend options -display_option [list $control false]
   }
-  save_image -resolution 2 {*}$options $path
+  save_image -resolution 4 {*}$options $path
 }
 set cells_and_supplies {Instances/StdCells/* Nets/Power Nets/Ground Nets/Signal}
 
