@@ -1013,14 +1013,22 @@ The margins follow from these moves.
   its own lengths, it reads nets over 1 mm about 10% low, and WNS fell by 0.26 ns (r08), because
   the stage then repairs too little on exactly the long nets of the worst paths.
 
-Two stages do not reach their margin. Placement ends at +0.186 ns against 0.3 ns and the clock
-tree at +0.084 ns against 0.3 ns (r08). In both, repair_timing stops on the occupancy-record update
+In release 1.0 two stages did not reach their margin. Placement ended at +0.186 ns against 0.3 ns
+and the clock tree at +0.084 ns against 0.3 ns (r08). In both, repair_timing stops on the occupancy-record update
 paths of ``u_ereg_mapper`` (``occ_entry`` and ``wr_valid`` to ``occ_ereg_0``, ``occ_ereg_1`` and
 ``wr_addr``), 512 endpoints that share their fan-out buffers: sizing any gate for the worst one
 makes a neighbour the worst, so every move is rejected. An own repair run on r07's clock tree
 database with 100 passes, with ENDPOINT_FANIN first and with sizing first ended at the same -0.110
 ns each, and on a trial clock tree of r07's placement, sizing the path's four weakest gates by hand took
 WNS from -0.150 to -0.169 ns while TNS improved.
+
+For release 1.1 the occupancy update takes a register stage (see `Changes after freeze`_). In run
+r14 the clock tree stage then reaches its margin (+0.314 ns), and placement ends at +0.164 ns, 0.136
+ns short of its margin, on two other families. ``u_dci_encoder.cur_f`` selects the subframe's
+configuration for the span check and reaches ``check_span[*]`` through four fan-out buffers and a
+nor3_1 that drives eight loads with a 1.2 ns slew, and ``u_dmrs_gen.f_q`` selects n_ID, whose
+shifted value is added into the 14-bit product of the c_init multiplication in the same cycle. The
+clock tree stage repairs both to its margin, so they were left in the RTL.
 
 The requirement is that routed, extracted WNS moves from the clock tree stage's figure by less than
 the margin carried, and by 0.3 ns at most. ``make margins`` checks it on the detailed route's

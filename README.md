@@ -24,7 +24,24 @@ commit. The RTL is frozen at commit 953d6f6 (LANES 4), and the die is the locked
 
 Commit e212586's flow is that of commit 2bae72d (run r10), and r12 repeats r10 exactly: every
 stage figure, the final picture and `runs/signoff.csv` are the same, since the flow pins its
-thread counts. The commits after e212586 add run records and documents only.
+thread counts.
+
+**Release 1.1 is in progress on main and has no signed-off build yet.** Main differs from release
+1.0 in three RTL places after freeze (the occupancy record's register stage, a local write request
+in the mapper and the coded-bit shift ahead of the take, see doc/plan.rst, Changes after freeze),
+in a floorplan that takes the frozen outline as an input, in clock balancing that runs again on the
+global routes, and in a 1 ns slew limit for the repair at global routing. The measuring builds are
+runs r14 to r17:
+
+- r14 reached the clock tree stage's 0.3 ns margin (+0.314 ns without it) and stopped at global
+  routing three times, each fixed.
+- r15 and r16 (r16 a clean rebuild at commit 02005b0) routed without the slew limit and moved
+  0.824 ns from the clock tree stage, on weak drivers of long wires.
+- r17 added the slew limit at global routing: routed WNS +0.360 ns, a move of 0.045 ns, so the
+  margins record passes.
+
+The release build, one `make signoff` from an empty build folder at one commit of main, has not
+been run. Until it has, release 1.0 is the release, and the table below gives its figures.
 
 Open, and listed in [signoff/pending](signoff/pending) with their figures and attempts:
 
@@ -33,12 +50,12 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures and at
   spread, and no per-layer capacitance gets past about 56% (record r07c). A fit made on r13's own
   routed block reached 45.7% and 55 paths.
 - Stage margin. Routed WNS moved 0.497 ns from the clock tree stage's figure (r12), against 0.3
-  ns. A spacing rule on long nets brought the move to 0.225 ns in the full rebuild r13, which passes
-  the record, but r13's ECO first stopped on a congestion error and r13 was not signed off, so the
-  rule is not in release 1.0's flow.
+  ns. Main's flow passes the record in r17 (a move of 0.045 ns), which is not a signed-off clean
+  build.
 - Clock skew. core_clk's skew at the flip-flops is 0.563 ns at the slow corner (r12), against the
-  0.3 ns target that doc/plan.rst derives. r13's tree changes brought the clock tree stage to 0.281
-  ns and its final block to 0.455 ns (0.300 ns on the free flip-flops).
+  0.3 ns target that doc/plan.rst derives. In main's flow the clock tree stage reaches 0.266 ns,
+  and on the global routes the gated branches are balanced within 0.06 ns, so the register tree
+  alone sets 0.342 ns there (r17).
 
 Because these rows are open, r12 was not run with `--release`. Six mutants survive the sign-off
 draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves three
