@@ -998,11 +998,28 @@ ECO, second round              +0.016 ns   -0.140 ns   repair on the extraction 
 Last ECO round                 -           +0.137 ns   slow gates of the failing path strengthened
 =============================  ==========  ==========  ==================================================
 
+The same points in release 1.1's flow (run r17, from r16's stages up to the clock tree, with the
+1 ns slew limit at global routing; r15 is the same flow without that limit):
+
+=============================  ==========  ==========  ==================================================
+Point in the flow              r15         r17         What moved it
+=============================  ==========  ==========  ==================================================
+Placement, repaired            +0.164 ns   +0.164 ns   ideal clocks, placement estimate
+Clock tree, before repair      +0.101 ns   +0.101 ns   the tree: skew and derates on unshared clock paths
+Clock tree, repaired           +0.314 ns   +0.314 ns   setup repair with 0.3 ns in hand
+Global route, before repair    -1.137 ns   -1.137 ns   routes around the SRAMs, one-drive gates on long
+                                                       wires
+Global route, repaired         -0.181 ns   +0.249 ns   repair on the global-route estimate, in r17
+                                                       against a 1 ns slew limit (654 buffers)
+Detailed route, extracted      -0.509 ns   +0.360 ns   extraction replaces the estimate
+=============================  ==========  ==========  ==================================================
+
 The margins follow from these moves.
 
 * Placement to clock tree. WNS fell by 0.3 to 0.4 ns when the tree was built, before repair,
-  against the 0.3 ns carried. The margin matches the tree's cost, but repair after the tree does
-  not recover it in full (see below).
+  against the 0.3 ns carried (r05, r08). In release 1.1's flow it fell by 0.063 ns (r17), with the
+  tree at 0.266 ns of skew, and repair then recovered it in full. The 0.3 ns stays, since it is the
+  skew target that the tree must stay within (see `Skew and insertion targets`_).
 * Clock tree to routing. The placement estimate that the clock tree stage repairs on reads the 100
   worst extracted paths 4.8% to 5.6% fast in median, and misses the detours of long nets round the
   macros entirely (record r07c). On a path with 6.3 ns of data delay that is 0.3 to 0.35 ns. The
@@ -1010,8 +1027,14 @@ The margins follow from these moves.
   The measured moves are 0.322 ns (r05) and 0.497 ns (r08), against 0.3 ns carried.
 * Global route to detailed route. With the layer RC fitted to the routed wires, the global-route
   estimate read the worst paths 3.6% slow, and WNS improved by 0.52 ns after it (r05). Fitted to
-  its own lengths, it reads nets over 1 mm about 10% low, and WNS fell by 0.26 ns (r08), because
-  the stage then repairs too little on exactly the long nets of the worst paths.
+  its own lengths, it reads nets over 1 mm about 10% low, and WNS fell by 0.26 ns (r08) and by
+  0.33 ns (r15), because the stage then repairs too little on exactly the long nets of the worst
+  paths. With the 1 ns slew limit every weak driver of a long wire is buffered at the stage, and
+  WNS rose by 0.11 ns after it (r17). No fall was measured with the limit in place, and the stage
+  keeps its 0.1 ns margin for the detours that detailed routing adds.
+* Clock tree to routing, release 1.1. The move is -0.045 ns in r17 against 0.3 ns carried, so the
+  clock tree stage's 0.3 ns margin is kept as the bound that the requirement sets, and r15 (0.824
+  ns without the slew limit) shows what it guards against.
 
 In release 1.0 two stages did not reach their margin. Placement ended at +0.186 ns against 0.3 ns
 and the clock tree at +0.084 ns against 0.3 ns (r08). In both, repair_timing stops on the occupancy-record update
@@ -1068,6 +1091,23 @@ which stopped on a congestion error (GRT-0232), because global routing had dropp
 nets to clear its last overflow and the database does not keep that. The ECO now drops the rule
 before its reroute (commit e30563f). r13 was not signed off, so the rule is not in release 1.0's
 flow, and the item stays in signoff/pending with r12's figure.
+
+Release 1.1 drops the spacing rule for its run time. Without it the move was 0.824 ns (r15), on
+single small gates that drove 0.1 to 0.4 pF of long wire in the precoder's slot fetch, weight cache
+and symbol stage. A 1 ns slew limit for the repair at global routing buffers such wires while the
+routes are known, and the routed block then came out faster than the clock tree stage saw:
+
+==================================  ============  ============  ============
+Figure                              Limit         r15           r17
+==================================  ============  ============  ============
+Clock tree WNS, no margin                         +0.314 ns     +0.314 ns
+Routed WNS, extracted                             -0.509 ns     +0.360 ns
+Move                                0.3 ns        0.824 ns      0.045 ns
+==================================  ============  ============  ============
+
+The buffers leave hold short at the SRAM data inputs at the slow corner before the ECO (-0.407 ns
+in r17), which the ECO's hold repair takes up with the delay cells that the pin channels leave room
+for.
 
 Technology set-up
 -----------------
