@@ -48,3 +48,27 @@ slow corner, where the kit asks up to 0.98 ns of hold::
 The worst is ``u_weight_store.in_data[7]`` to ``u_weight_ram1`` A_DIN[7] through a new sg13g2_buf_8
 (wire34163). The ECO stage repairs hold at both corners, and the floorplan leaves room for one
 delay cell per macro input in each pin channel.
+
+Layer RC
+--------
+
+``make correlation`` on r17's routed database, with the installed fit and with a fit made on this
+database by ``make rc-fit`` (as in record r07c):
+
+=========================================  ==============  ==============
+Global-route estimate against OpenRCX      Installed fit   Fit on r17
+=========================================  ==============  ==============
+Nets over 100 um within 10% (90% needed)   50.3%           50.6%
+100 worst setup paths within 5% (all)      89              73
+Path delay error, median                   +3.5%           +4.0%
+=========================================  ==============  ==============
+
+The new fit does not beat the installed one on the database it was fitted on, so the installed fit
+stays and the refit is recorded as an attempt in signoff/pending. Coupling still sets the spread:
+nets with under 30% coupling read 16% high, and nets with 60% or more read 25% low.
+
+Scan
+----
+
+``make scan-shift`` on r17's placed database (the same placement as r16) shifted a pattern through
+all eight chains (1,090 and 1,091 flip-flops) and ended SCAN SHIFT PASS.
