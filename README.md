@@ -48,7 +48,8 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures and at
 - Layer RC correlation. The global-route estimate puts 51.4% of the nets over 100 um within 10%
   of OpenRCX (90% required) and 81 of the 100 worst paths within 5% (r12). Coupling sets the
   spread, and no per-layer capacitance gets past about 56% (record r07c). A fit made on r13's own
-  routed block reached 45.7% and 55 paths.
+  routed block reached 45.7% and 55 paths. In main's flow (r17) the installed fit reads 50.3% and
+  89 paths, and a fit on r17 itself 50.6% and 73 paths.
 - Stage margin. Routed WNS moved 0.497 ns from the clock tree stage's figure (r12), against 0.3
   ns. Main's flow passes the record in r17 (a move of 0.045 ns), which is not a signed-off clean
   build.
