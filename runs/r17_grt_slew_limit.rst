@@ -49,6 +49,17 @@ The worst is ``u_weight_store.in_data[7]`` to ``u_weight_ram1`` A_DIN[7] through
 (wire34163). The ECO stage repairs hold at both corners, and the floorplan leaves room for one
 delay cell per macro input in each pin channel.
 
+ECO
+---
+
+The two ECO rounds took 3,769 s. The first repaired hold with 163 added or changed cells and 337
+rerouted nets, the second added 2 cells. Every reroute ended without a DRC marker::
+
+    timing: eco, extracted, setup WNS 0.360 ns, TNS 0.000 ns
+    timing: eco, extracted, slow hold WNS 0.110 ns, TNS 0.000 ns
+    timing: eco, extracted, fast hold WNS 0.020 ns, TNS 0.000 ns
+    eco: cells 52911
+
 Layer RC
 --------
 
