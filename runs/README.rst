@@ -24,7 +24,7 @@ r13    c6932ec*  finished           4            +0.225    0         +0.021    0
 r14    11c7482*  clock tree         4            +0.314    0         +0.045    -         -      1,029,478
 r15    be9b337*  routed, no ECO     4            -0.509    -2.304    -0.010    0         0      1,030,149
 r16    02005b0   first ECO round    4            -0.039    -0.085    -0.010    0         0      1,031,283
-r17    e20fae0*  routed, 2 ECOs     4            +0.360    0         +0.020    0         0      1,047,678
+r17    e20fae0*  finished           4            +0.360    0         +0.020    0         0      1,047,678
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX

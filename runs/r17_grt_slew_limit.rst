@@ -60,6 +60,33 @@ rerouted nets, the second added 2 cells. Every reroute ended without a DRC marke
     timing: eco, extracted, fast hold WNS 0.020 ns, TNS 0.000 ns
     eco: cells 52911
 
+Final block
+-----------
+
+The last ECO round and the finishing stage changed no timing: setup +0.360 ns, hold +0.110 ns at
+the slow corner and +0.020 ns at the fast corner, 52,911 cells, 58.26% of the core less the
+keep-out. No sign-off run was made on r17, which is not a clean build.
+
+.. image:: img/r17_final.png
+
+=========================================  ==============  ==============
+Clock at the flip-flops, final block       Slow            Fast
+=========================================  ==============  ==============
+core_clk mean insertion                    2.546 ns        1.109 ns
+core_clk skew, all flip-flops              0.418 ns        0.237 ns
+core_clk skew, free flip-flops             0.383 ns        0.214 ns
+core_clk skew, gated flip-flops            0.301 ns        0.154 ns
+cfg_clk mean insertion                     2.428 ns        1.038 ns
+cfg_clk against core_clk, mean             -0.118 ns       -0.071 ns
+cfg_clk skew                               0.191 ns        0.092 ns
+=========================================  ==============  ==============
+
+Skew misses the 0.3 ns target, and the register tree sets it: the free flip-flops spread from 2.389
+to 2.771 ns. cfg_clk lands 0.118 ns before core_clk's mean, although the balancing at global routing
+left it at +0.008 ns: from the global routes to the extracted block core_clk's mean rose by 0.065 ns
+and cfg_clk's fell by 0.064 ns, so the global-route estimate of the two trees errs in opposite
+directions.
+
 Layer RC
 --------
 

@@ -38,7 +38,8 @@ runs r14 to r17:
 - r15 and r16 (r16 a clean rebuild at commit 02005b0) routed without the slew limit and moved
   0.824 ns from the clock tree stage, on weak drivers of long wires.
 - r17 added the slew limit at global routing: routed WNS +0.360 ns, a move of 0.045 ns, so the
-  margins record passes.
+  margins record passes. After its ECO rounds the final block has setup +0.360 ns and hold +0.020
+  ns. No sign-off run was made on it, since it is not a clean build.
 
 The release build, one `make signoff` from an empty build folder at one commit of main, has not
 been run. Until it has, release 1.0 is the release, and the table below gives its figures.
@@ -56,7 +57,7 @@ Open, and listed in [signoff/pending](signoff/pending) with their figures and at
 - Clock skew. core_clk's skew at the flip-flops is 0.563 ns at the slow corner (r12), against the
   0.3 ns target that doc/plan.rst derives. In main's flow the clock tree stage reaches 0.266 ns,
   and on the global routes the gated branches are balanced within 0.06 ns, so the register tree
-  alone sets 0.342 ns there (r17).
+  alone sets 0.342 ns there and 0.418 ns on r17's final block.
 
 Because these rows are open, r12 was not run with `--release`. Six mutants survive the sign-off
 draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves three
