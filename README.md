@@ -155,7 +155,7 @@ It ends with a line `N passed, N failed`.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 4) pins OpenROAD's
-thread count, and `ROUTE_THREADS` (default 8) that of detailed routing and the ECO, so that runs
+thread count, and `ROUTE_THREADS` (default 7) that of detailed routing and the ECO, so that runs
 repeat exactly. `make rc-fit` rewrites `flow/rc_fit.tcl`, the generated layer RC that the flow
 reads, from a routed database, and so reruns the flow from the technology set-up. `LANES` selects 4 (the design's value) or 8 for
 trials in their own build folder. `build/` may be a link to a cache folder.
