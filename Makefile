@@ -388,3 +388,20 @@ prove-mutants:
 # Show the proof finding a difference in mutant 1, which the bench kills
 prove-mutants-bad:
 	python3 scripts/prove_mutants 1 --expect-fail
+
+# Compare the surviving mutants with the RTL at every output, cycle by cycle, in simulation
+# The sweep runs three simulations at a time. Logs and differing traces stay in SWEEP_DIR.
+SWEEP_DIR ?= build/sweep_mutants
+.PHONY: sweep-mutants sweep-mutants-bad
+sweep-mutants:
+	python3 scripts/sweep_mutants --work $(SWEEP_DIR)/survivors
+
+# Show the sweep finding a difference in mutant 1, which the bench kills
+sweep-mutants-bad:
+	@rm -f $(SWEEP_DIR)/bad/verdict.txt
+	@if python3 scripts/sweep_mutants 1 --work $(SWEEP_DIR)/bad; then \
+	  echo "sweep-mutants-bad: mutant 1 matched the RTL in every run"; exit 1; \
+	fi
+	@grep -q '^SWEEP_MUTANTS FAIL: mutant 1 differs at cycle' $(SWEEP_DIR)/bad/verdict.txt || \
+	  { echo "sweep-mutants-bad: the sweep failed for another cause"; exit 1; }
+	@echo "sweep-mutants-bad: the sweep failed on mutant 1, as it must"

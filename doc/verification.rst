@@ -44,7 +44,50 @@ release 1.0's RTL and again on release 1.1's, with the same six survivors. On re
 each survivor was also applied by hand to a copy of the RTL and run through every bench run and
 through core resets one and two edges long, swept across the ``workload``, ``two_full`` and
 ``after_core_reset`` cases. With flip-flops starting at zero, at one and at random, every output
-port of the mutant matched the RTL in every cycle. That sweep was not repeated on release 1.1's RTL.
+port of the mutant matched the RTL in every cycle.
+
+Simulation sweep
+~~~~~~~~~~~~~~~~
+
+``make sweep-mutants`` repeats that sweep as a script, ``scripts/sweep_mutants``. It applies each
+survivor's edit from ``scripts/prove_mutants`` to a copy of the RTL and compares the mutant with
+the RTL at all 17 output ports of ``epdcch`` in every core_clk cycle. The testbench is locked, so
+the sweep adds its hooks (``tests/sweep/bench_hooks.sv``: an output trace and a core reset test) to
+a copy of the bench in its work folder, each at a line of the bench that must occur exactly once.
+Every simulation runs on the RTL and on the mutant with the same seed and flip-flop start values.
+
+============================  =====  =====================================================
+Runs                          Count  Stimulus
+============================  =====  =====================================================
+Bench runs                    36     the 12 runs of the sign-off bench, flip-flops at 0, 1
+                                     and random
+Core resets, workload         1,193  one and two edges, every 41 cycles from the case start
+                                     to past its last beat, flip-flops at 0, 1 and random
+Core resets, two_full         1,360  the same, every 61 cycles
+Core resets, after_core_reset 4,802  the same, every 3 cycles
+============================  =====  =====================================================
+
+The steps are odd, so each reset length and start value places resets at both cfg_clk phases and
+at every element of a grid word. After each reset the test checks that the stream stopped without
+ant_last, resends the whole case and checks every beat. The script fails on a build failure, a
+crash, a time-out of 300 s, a missing or empty trace, a bench failure of the RTL itself, or a
+reset window that does not span the case's beats.
+
+On release 1.1's RTL (commit 2ed5cae) the sweep ran 7,391 runs of 59,272,490 cycles for each of the
+six survivors in 71.6 minutes on three cores, and every survivor matched the RTL at every port in
+every cycle (SWEEP_MUTANTS PASS). ``make sweep-mutants-bad`` applies mutant 1 of the draw, which the
+bench kills. The sweep finds it differing in 163 of the runs, first at cycle 13,045 of the
+``backpressure`` run (s_axi_arready), and ends with SWEEP_MUTANTS FAIL, as it must. A monitor in a
+copy of the bench, outside the repository, showed that the sweep reaches the survivors' changed
+states: bank 0's queue count was left nonzero after a one-edge reset in 49 runs for mutant 21, and
+the precoder's current weight half held stale weights at the reset's release in 781 runs for mutant
+3. Only LANES 4 was swept, and the ``workload`` and ``two_full`` resets were placed at the steps
+above rather than at every offset.
+
+With flip-flops starting at random, the RTL itself shows desc_ready and wt_ready high in the first
+cycle after power-up, and the AXI4-Lite ready and valid outputs in the first two, although both
+reset inputs are low from the start. The reset synchronizers take two edges to pass the assertion,
+as the integration notes state under Resets. The bench checks refusal from the fourth cycle.
 
 Formal proofs
 ~~~~~~~~~~~~~
