@@ -359,16 +359,14 @@ clock-paths:
 	@python3 scripts/clock_paths.py $(RUN_DIR)/reports/clock_paths.tsv > $(RUN_DIR)/reports/clock_paths.txt
 	@cat $(RUN_DIR)/reports/clock_paths.txt
 
-# Count the clock tree's cells by size and level, and split the sign-off power run by group
-# It reads the final block and the instance table of the power check, so run it after make signoff.
-SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
-.PHONY: tree-power
-tree-power:
+# Count the clock tree's cells by size and by level from the clock ports
+.PHONY: tree-cells
+tree-cells:
 	@mkdir -p $(RUN_DIR)/reports
-	@TREE_ODB=$(RUN_DIR)/final.odb TREE_POWER=$(SIGNOFF_DIR)/power/instances.tsv TREE_REPORT=$(RUN_DIR)/reports/tree_power.txt \
-	  $(OPENROAD) scripts/tree_power.tcl > $(RUN_DIR)/tree_power.log 2>&1 || \
-	  { tail -n 20 $(RUN_DIR)/tree_power.log; echo "tree-power: FAILED"; exit 1; }
-	@cat $(RUN_DIR)/reports/tree_power.txt
+	@TREE_ODB=$(RUN_DIR)/final.odb TREE_REPORT=$(RUN_DIR)/reports/tree_cells.txt \
+	  $(OPENROAD) scripts/tree_cells.tcl > $(RUN_DIR)/tree_cells.log 2>&1 || \
+	  { tail -n 20 $(RUN_DIR)/tree_cells.log; echo "tree-cells: FAILED"; exit 1; }
+	@cat $(RUN_DIR)/reports/tree_cells.txt
 
 # Write the supply feed points for static IR drop, from the power grid
 # Another pitch goes to a file of its own, for a configuration outside the repository.

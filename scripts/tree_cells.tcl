@@ -1,10 +1,10 @@
-# Clock tree cells and power split
+# Clock tree cells by size and level
 
 source scripts/cell_classes.tcl
 
 set odb_path $::env(TREE_ODB)
-set power_table $::env(TREE_POWER)
 set report_path $::env(TREE_REPORT)
+set clocks [expr {[info exists ::env(TREE_CLOCKS)] ? $::env(TREE_CLOCKS) : {core_clk cfg_clk}}]
 source $::env(TECH_DIR)/cells.tcl
 
 read_db $odb_path
@@ -46,7 +46,7 @@ proc walk_tree {port_name} {
 }
 
 set tree_cells {}
-foreach port {core_clk cfg_clk} {
+foreach port $clocks {
   puts "tree: $port has [walk_tree $port] tree cells and gates"
 }
 
@@ -72,7 +72,7 @@ if {$walked != $class_total} {
 set report [open $report_path w]
 puts $report "Clock tree cells by size, $odb_path"
 puts $report [format "%-8s %-22s %7s %12s" clock cell count area_um2]
-foreach port {core_clk cfg_clk} {
+foreach port $clocks {
   set masters {}
   foreach cell $tree_cells {
     lassign $cell clock depth master
@@ -89,7 +89,7 @@ foreach port {core_clk cfg_clk} {
 puts $report ""
 puts $report "Clock tree cells by level"
 puts $report [format "%-8s %5s %-40s" clock level cells]
-foreach port {core_clk cfg_clk} {
+foreach port $clocks {
   set levels {}
   foreach cell $tree_cells {
     lassign $cell clock depth master
@@ -105,70 +105,5 @@ foreach port {core_clk cfg_clk} {
   }
 }
 
-# Split the sign-off power table by class
-# Power of the clock network counts the tree cells and the clock gates, and the clock nets' switching
-# falls in the cells that drive them.
-set groups {clock_network registers combinational macros fill}
-foreach group $groups {
-  foreach part {internal switching leakage total} {
-    set power($group,$part) 0.0
-  }
-  set members($group) 0
-}
-# Match names without escapes, as the table writes them
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [string map {\\ {}} [$inst getName]] $inst
-}
-set table [open $power_table r]
-gets $table header
-if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
-  error "unexpected header in $power_table: $header"
-}
-set rows 0
-while {[gets $table line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] != 6} {
-    error "unparsed line in $power_table: $line"
-  }
-  lassign $fields name cell internal switching leakage total
-  if {![dict exists $instances $name]} {
-    error "power table names $name, which is not in $odb_path"
-  }
-  set inst [dict get $instances $name]
-  if {[[$inst getMaster] isBlock]} {
-    set group macros
-  } else {
-    switch [cell_class $inst] {
-      clock_tree - clock_gate { set group clock_network }
-      flip_flop { set group registers }
-      fill { set group fill }
-      default { set group combinational }
-    }
-  }
-  incr members($group)
-  set power($group,internal) [expr {$power($group,internal) + $internal}]
-  set power($group,switching) [expr {$power($group,switching) + $switching}]
-  set power($group,leakage) [expr {$power($group,leakage) + $leakage}]
-  set power($group,total) [expr {$power($group,total) + $total}]
-  incr rows
-}
-close $table
-if {$rows == 0} {
-  error "no rows in $power_table"
-}
-set sum 0.0
-foreach group $groups {
-  set sum [expr {$sum + $power($group,total)}]
-}
-puts $report ""
-puts $report "Power by group, $power_table ($rows instances)"
-puts $report [format "%-14s %7s %10s %10s %10s %10s %7s" group cells internal_mw switching_mw leakage_mw total_mw share]
-foreach group $groups {
-  puts $report [format "%-14s %7d %10.3f %10.3f %10.3f %10.3f %6.1f%%" $group $members($group) \
-    [expr {$power($group,internal) * 1e3}] [expr {$power($group,switching) * 1e3}] \
-    [expr {$power($group,leakage) * 1e3}] [expr {$power($group,total) * 1e3}] [expr {100.0 * $power($group,total) / $sum}]]
-}
-puts $report [format "%-14s %7d %10s %10s %10s %10.3f" total $rows "" "" "" [expr {$sum * 1e3}]]
 close $report
 puts "tree: wrote $report_path"

@@ -148,7 +148,7 @@ It ends with a line `N passed, N failed`.
 | `make handoff` | the views, the view check against the block's own timing, the technology set-up and the correlation and stage-margin records, after `make signoff` |
 | `make prove-mutants` | formal proofs that the surviving mutants equal the RTL at their ports (`make prove-mutants-bad` shows one failing) |
 | `make sweep-mutants` | the surviving mutants against the RTL at every output port in every cycle, over every bench run and swept core resets (`make sweep-mutants-bad` shows one failing) |
-| `make tree-power` | the clock tree's cells by size and level and the sign-off power run by group, in `build/epdcch/reports/tree_power.txt`, after `make signoff` |
+| `make tree-cells` | the clock tree's cells by size and by level, in `build/epdcch/reports/tree_cells.txt`, on the final block |
 | `make signoff` | the whole flow, then `signoff run -j 8 --record` and the project's own checks: four-state check, scan shift on the final netlist, floorplan and scan check, skew, insertion delay and utilization of the final block, layer RC fit into the run folder, correlation and stage margin |
 | `make scan-shift`, `make rc-fit`, `make correlation`, `make margins` | the project's own checks on the placed or routed block |
 | `make ci-flow` | the flow through detailed placement, as CI runs it |
