@@ -190,7 +190,7 @@ whole sign-off run of r07.
      - The frozen outline is an input of the floorplan stage, and the CI floorplan check also
        compares the die with it.
      - the CI floorplan check, with ``make check-floorplan-bad-die`` failing on a die two sites
-       wider, and goals in the release run
+       wider, and goals in the release run r19 (passed)
    * - 20
      - With the clock tree stage at its full 0.3 ns, the margins record needs the routed block at
        0 ns or better before the ECO. Run r13's routed worst path (wr_valid[1] to wr_addr[6],
@@ -200,16 +200,16 @@ whole sign-off run of r07.
      - The routed worst families are named and fixed at their cause: the occupancy register
        stage, the local write request copy in the mapper and the coded-bit shift ahead of the
        take, and the gated branches balanced again on global routes.
-     - ``make margins`` on the measuring build r14 and on the release build
+     - ``make margins`` on the measuring builds and on the release build r19 (passed, the routed
+       block 0.045 ns faster than the clock tree stage)
    * - 21
      - The ECO's rule drop cleared every non-default rule, so a clock rule would have been
        stripped and rerouted clock nets would have lost it.
      - high
-     - The ECO drops only the rule named long_nets. The tree keeps the default rule and is
-       balanced again on global-route parasitics instead (see the specification's Clock tree
-       section for the cause of ODB-0445).
-     - the ECO log line that counts the long_nets nets, and the clock reports of the global
-       route stage and the final block
+     - Release 1.1 has no spacing rule, so the ECO drops no rule. The tree keeps the default rule
+       and is balanced again on global-route parasitics instead (see the specification's Clock
+       tree section for the cause of ODB-0445).
+     - the clock reports of the global route stage and the final block of the release build r19
    * - 22
      - A new layer RC fit reruns every stage, and with the spacing rule a build takes about five
        hours, so fit, measure and release in series is about 15 hours, and a setting changed
@@ -217,14 +217,14 @@ whole sign-off run of r07.
      - medium
      - One measuring build with every change, a fit installed only if it beats the installed one
        on its own database, scripts frozen, then the release build.
-     - the run records of the measuring build r14 and of the release build
+     - the run records of the measuring builds r14 to r17 and of the release build r19
    * - 23
      - "A failing test stays in as a listed miss" together with a pending list of ``*`` for the
        bench would let a wrong design land as SIGNOFF OPEN.
      - medium
      - A bench, coverage, mutant or scan failure blocks release 1.1, which needs SIGNOFF PASS. A
        failing test is never removed or changed.
-     - the release run's verdict
+     - the release run's verdict (r19: SIGNOFF PASS, bench 16 of 16, scan shift passed)
 
 The first review also recomputed the memory sizes and address maps, the macro area, the pin
 counts on each edge, the registered SRAM read, the five-edge pipeline, the port budgets, the

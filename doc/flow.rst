@@ -92,8 +92,8 @@ What each stage does:
 * cts builds the trees, moves tree buffers off nets that would cross an SRAM or run long, hangs
   each SRAM on its own clock buffer, delays each gated branch to the free flip-flops' insertion
   delay and cfg_clk to core_clk's, and repairs setup and then hold at both corners.
-* grt spaces the long nets apart, routes globally, balances the gated branches and cfg_clk again on
-  the global routes, repairs slew, capacitance and setup on them, and puts in antenna diodes.
+* grt routes globally, balances the gated branches and cfg_clk again on the global routes, repairs
+  slew (against 1 ns), capacitance and setup on them, and puts in antenna diodes.
 * drt routes in detail, stops on any DRC marker, and extracts both corners with OpenRCX.
 * eco repairs what extraction shows on the routed database (see `The ECO stage`_).
 * eco_last strengthens the slow gates of the paths that extraction still leaves short.
@@ -126,9 +126,8 @@ place           slew and capacitance repaired with 20% in hand
 cts             sink clusters of 8 within 60 um, buffers at most 100 um apart, root buffer
                 sg13g2_buf_16, SRAM clock buffers sg13g2_buf_4, hold margin 0.05 ns
 grt             Metal2 to Metal5, capacity reduced by 65% on Metal2, 50% on Metal3 and
-                15% on Metal4 and Metal5, the rule long_nets (twice the spacing on Metal2 to
-                Metal5) on nets whose pins span over 400 um, 50 congestion iterations, antenna
-                ratio margin 20%
+                15% on Metal4 and Metal5, 50 congestion iterations, slew limit 1 ns for the
+                repair, antenna ratio margin 20%
 drt             Metal2 to Metal5, 64 iterations at most
 eco             slew and capacitance margin 10%, setup margin 0.05 ns, hold margin 0.02 ns
 ==============  ===========================================================================
@@ -256,9 +255,9 @@ A non-default rule on some nets needs care in the ECO. Run r13 spaced the long n
 routing, and global routing cleared its last overflow by dropping that rule on 46 nets, which the
 database does not keep. The ECO's incremental global route then found the rule's nets over
 capacity and stopped on GRT-0232. The commits of r13 dropped every net's rule
-before the ECO's reroute, since the ECO reroutes only the nets that it changes. From release 1.1
-on it drops only the rule named long_nets, so that any other rule stays, and its log counts the
-nets.
+before the ECO's reroute, since the ECO reroutes only the nets that it changes. Release 1.1 has no
+spacing rule, since it cost detailed routing 6,982 s against 2,193 s without it (runs r13 and
+r17), so the ECO drops no rule.
 
 The ECO stage works on the frozen netlist's database. The RTL, the constraints and the scripts of
 earlier stages stay as they are, so make can always rebuild the database that the ECO starts from.

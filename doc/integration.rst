@@ -16,31 +16,32 @@ Both clocks come from one source in the chip's clock generator.
 Port       Period     Source and phase                                    Insertion delay, mean
                                                                           (slow / fast corner)
 =========  =========  ==================================================  =========================
-core_clk   7.44 ns    clock generator, 134.4 MHz                          2.53 ns / 1.11 ns
-cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.49 ns / 1.06 ns
+core_clk   7.44 ns    clock generator, 134.4 MHz                          2.55 ns / 1.11 ns
+cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.43 ns / 1.04 ns
                       aligned with every other rising edge of core_clk
 =========  =========  ==================================================  =========================
 
-The insertion delays are those of run r12, release 1.0 (the same as run r10's), from the clock
-port to the flip-flops' clock pins, on the extracted final block.
+The insertion delays are those of run r19, release 1.1, from the clock port to the flip-flops'
+clock pins, on the extracted final block (``reports/final_clock.txt``).
 
 ========  ======  =========  =========  =========  =========
 Clock     Corner  Mean (ns)  Min (ns)   Max (ns)   Skew (ns)
 ========  ======  =========  =========  =========  =========
-core_clk  slow    2.532      2.312      2.875      0.563
-core_clk  fast    1.111      1.020      1.307      0.286
-cfg_clk   slow    2.486      2.343      2.518      0.175
-cfg_clk   fast    1.058      0.996      1.077      0.081
+core_clk  slow    2.546      2.353      2.771      0.418
+core_clk  fast    1.109      1.020      1.257      0.237
+cfg_clk   slow    2.428      2.281      2.472      0.191
+cfg_clk   fast    1.038      0.970      1.061      0.092
 ========  ======  =========  =========  =========  =========
 
-The SRAM clock pins are reached at 2.43 ns (slow) and 1.07 ns (fast) in mean, about one buffer
+The SRAM clock pins are reached at 2.44 ns (slow) and 1.06 ns (fast) in mean, about one buffer
 stage before the flip-flops.
 
 The block times the two clocks as one synchronous pair and has no synchronizer between them. A
 path from one domain to the other therefore gets one core_clk period, and any difference in
 arrival between the two clock ports adds to the skew of those paths. The mean insertion delays of
-the two trees differ by 0.05 ns at both corners (runs r10 and r12), and the
-routed block meets hold on those paths with the clock ports driven at the same instant. Drive the
+the two trees differ by 0.118 ns at the slow corner and 0.071 ns at the fast corner, with
+cfg_clk the earlier (run r19), and the routed block meets hold on those paths with the clock ports
+driven at the same instant. Drive the
 two ports from the same point of the chip's tree, so that they arrive together.
 
 The AXI4-Lite master must be clocked by cfg_clk, or by a clock of the same frequency and phase,
@@ -163,6 +164,9 @@ Pitch (um)  Feed points  Worst drop VDD        Worst drop VSS        Result  Run
 800         61 / 63      0.103% (1.240 mV)     0.097% (1.160 mV)     pass    build/signoff/ir_p800
 ==========  ===========  ====================  ====================  ======  =====================
 
+Release 1.1's run r19 gives at 100 um 0.058% (0.692 mV) on VDD and 0.065% (0.781 mV) on VSS,
+with the workload's power of 66.0 mW. The wider pitches were not analysed again on it.
+
 Every pitch keeps both rails far within the 2.5% limit, so the chip can place its TopMetal2
 straps up to 800 um apart, the widest pitch analysed. A wider pitch has not been analysed and
 needs its own run. Run r07's block, with the same grid, gave the same picture (0.063% to 0.102% on
@@ -240,7 +244,7 @@ Hand-off views
 ``make handoff``, which you run after ``make signoff``, checks the timing views against the block
 (``make view-check``) and adds the technology set-up and the two records that ``make signoff``
 writes. It stops if one of them is missing or older than the routed block. The files below are
-those of run r12, release 1.0, which match run r10's.
+those of run r19, release 1.1.
 
 ==============================  ================================================================
 File                            Contents
@@ -332,21 +336,21 @@ picosecond or less. The tolerance is well above both and well below the 24 ps by
 slow view built from run r07 was too slow, when the constraints' output load stayed in its tables.
 That view fails the check.
 
-The figures of run r12 are below, in ns, the same as run r10's. A negative setup means that the
-data may arrive after the
-clock edge at the port, because the block's clock tree delays the registers' clock. The last column
-gives the block with the constraints' 5% derating, which the views leave to you.
+The figures of run r19, release 1.1, are below, in ns. A negative setup means that the data may
+arrive after the clock edge at the port, because the block's clock tree delays the registers'
+clock. The last column gives the block with the constraints' 5% derating, which the views leave to
+you.
 
 ======  =================================  =======  =======  =======  ==========
 Corner  Arc                                View     Block    View -   Block with
                                                              block    derating
 ======  =================================  =======  =======  =======  ==========
-slow    desc_data[0] rise, setup           -1.2229  -1.2229  0.0000   -1.1019
-slow    desc_data[0] fall, setup           -1.2290  -1.2290  0.0000   -1.1092
-slow    ant_data[0] rise, clock-to-output  2.7511   2.7513   -0.0002  2.8888
-slow    ant_data[0] fall, clock-to-output  2.7289   2.7290   -0.0001  2.8655
-fast    desc_data[0] rise, setup           -0.6405  -0.6405  0.0000   -0.5856
-fast    desc_data[0] fall, setup           -0.6464  -0.6464  0.0000   -0.5919
-fast    ant_data[0] rise, clock-to-output  1.2302   1.2305   -0.0003  1.2920
-fast    ant_data[0] fall, clock-to-output  1.2233   1.2234   -0.0001  1.2846
+slow    desc_data[0] rise, setup           -1.1103  -1.1103  0.0000   -0.9827
+slow    desc_data[0] fall, setup           -1.1341  -1.1341  0.0000   -1.0085
+slow    ant_data[0] rise, clock-to-output  2.7195   2.7199   -0.0004  2.8559
+slow    ant_data[0] fall, clock-to-output  2.6978   2.6979   -0.0001  2.8328
+fast    desc_data[0] rise, setup           -0.6060  -0.6060  0.0000   -0.5488
+fast    desc_data[0] fall, setup           -0.6180  -0.6180  0.0000   -0.5614
+fast    ant_data[0] rise, clock-to-output  1.2097   1.2101   -0.0004  1.2706
+fast    ant_data[0] fall, clock-to-output  1.2022   1.2025   -0.0003  1.2626
 ======  =================================  =======  =======  =======  ==========

@@ -749,22 +749,23 @@ buffers, the clock tree and hold delay cells then raise it. Global placement spr
 a density of 0.60, since they fill about 40% of the area that the macros, halos and keep-out leave.
 The figures below are over the core less the keep-out, from the stage summaries.
 
-================================  =========  ===========================  ===========================
-Stage                             Cells      Utilization (run r07)        Utilization (r08, r10, r12)
-================================  =========  ===========================  ===========================
-Floorplan                         49,860     52.99%                       52.99%
-Placement                         56,981     55.54%                       53.40% (48,962 cells)
-Clock tree                        59,662     59.54%                       57.38% (51,591 cells)
-Final                             59,919     59.66%                       57.49% (51,834 cells)
-================================  =========  ===========================  ===========================
+================================  =========  ===========================  ===========================  ===========================
+Stage                             Cells      Utilization (run r07)        Utilization (r08, r10, r12)  Utilization (r19, release 1.1)
+================================  =========  ===========================  ===========================  ===========================
+Floorplan                         49,860     52.99%                       52.99%                       53.13%
+Placement                         56,981     55.54%                       53.40% (48,962 cells)        53.60% (49,481 cells)
+Clock tree                        59,662     59.54%                       57.38% (51,591 cells)        57.59% (52,090 cells)
+Final                             59,919     59.66%                       57.49% (51,834 cells)        58.26% (52,911 cells)
+================================  =========  ===========================  ===========================  ===========================
 
 From r08 on, the placement stage lets nearby constant loads share a tie cell, which removed about
 8,000 of the 9,850 tie cells that repair_tie_fanout places at the floorplan. The floorplan keeps
 one tie cell a load, so that the outline sized from it stays as frozen.
 
-.. image:: ../runs/img/r10_final.png
+.. image:: ../runs/img/r17_final.png
 
-The routed block of runs r10 and r12 (the same layout). The keep-out is the empty corner at the north-east.
+The routed block of runs r17 and r19, release 1.1 (the same layout). The keep-out is the empty
+corner at the north-east.
 
 Power grid
 ----------
@@ -952,6 +953,25 @@ from 2.385 ns (the precoder's current weights) to 2.628 ns (its stage registers)
 buffers were chosen on placement parasitics. Routing still adds about 0.18 ns of skew to the stage's figure, in both builds. These
 changes are not in release 1.0's flow (see the run records), and the target stays missed.
 
+Release 1.1 keeps both moves and balances the gated branches and cfg_clk again on the global routes
+(see `Clock tree`_). In its release build r19 every gated branch ends within 0.06 ns of the free
+flip-flops on the global routes, and the register tree itself now sets the skew:
+
+=====================================  ==============
+core_clk skew, slow corner             r19 (release)
+=====================================  ==============
+Clock tree stage, placement estimate   0.266 ns
+Global routes                          0.342 ns
+Final block, OpenRCX                   0.418 ns
+Final block, free flip-flops only      0.383 ns
+Final block, gated flip-flops only     0.301 ns
+=====================================  ==============
+
+The target stays missed. cfg_clk lands 0.118 ns before core_clk's mean on the final block, although
+it was 0.008 ns late on the global routes: from the global routes to the extracted block core_clk's
+mean rose by 0.065 ns and cfg_clk's fell by 0.064 ns, so the global-route estimate errs in opposite
+directions on the two trees.
+
 Hold is repaired after the tree at both corners with a 0.05 ns margin, the slow corner binding at
 the SRAM inputs.
 
@@ -1066,7 +1086,7 @@ Move                                0.3 ns        0.322 ns      0.497 ns
 Margin carried at the clock tree                  0.3 ns        0.3 ns
 ==================================  ============  ============  ============
 
-The move misses the limit in release 1.0, and the item stands in signoff/pending. A third attempt reran the
+The move misses the limit in release 1.0, where the item stood in signoff/pending. A third attempt reran the
 global-route stage of r08 with a 0.4 ns margin in place of 0.1 ns (the new fit's worst path error of
 6.7% on 6.3 ns of data delay): repair ended at -0.158 ns without the margin, against -0.157 ns
 with 0.1 ns, on the same paths, so detailed routing was not run. Raising a margin does not help
@@ -1090,7 +1110,7 @@ minutes on 8 threads) and 2.8% more wire. It also broke the ECO stage's incremen
 which stopped on a congestion error (GRT-0232), because global routing had dropped the rule on 46
 nets to clear its last overflow and the database does not keep that. The ECO now drops the rule
 before its reroute (commit e30563f). r13 was not signed off, so the rule is not in release 1.0's
-flow, and the item stays in signoff/pending with r12's figure.
+flow, and release 1.0 kept the item in signoff/pending with r12's figure.
 
 Release 1.1 drops the spacing rule for its run time. Without it the move was 0.824 ns (r15), on
 single small gates that drove 0.1 to 0.4 pF of long wire in the precoder's slot fetch, weight cache
@@ -1108,6 +1128,9 @@ Move                                0.3 ns        0.824 ns      0.045 ns
 The buffers leave hold short at the SRAM data inputs at the slow corner before the ECO (-0.407 ns
 in r17), which the ECO's hold repair takes up with the delay cells that the pin channels leave room
 for.
+
+The release build r19, a clean build at commit 2ed5cae, repeats r17's figures exactly (clock tree
++0.314 ns, routed +0.360 ns), and its margins record passes. The item has left signoff/pending.
 
 Technology set-up
 -----------------

@@ -56,16 +56,16 @@ the sweep adds its hooks (``tests/sweep/bench_hooks.sv``: an output trace and a 
 a copy of the bench in its work folder, each at a line of the bench that must occur exactly once.
 Every simulation runs on the RTL and on the mutant with the same seed and flip-flop start values.
 
-============================  =====  =====================================================
-Runs                          Count  Stimulus
-============================  =====  =====================================================
-Bench runs                    36     the 12 runs of the sign-off bench, flip-flops at 0, 1
-                                     and random
-Core resets, workload         1,193  one and two edges, every 41 cycles from the case start
-                                     to past its last beat, flip-flops at 0, 1 and random
-Core resets, two_full         1,360  the same, every 61 cycles
-Core resets, after_core_reset 4,802  the same, every 3 cycles
-============================  =====  =====================================================
+==============================  =====  =====================================================
+Runs                            Count  Stimulus
+==============================  =====  =====================================================
+Bench runs                      36     the 12 runs of the sign-off bench, flip-flops at 0, 1
+                                       and random
+Core resets, workload           1,193  one and two edges, every 41 cycles from the case start
+                                       to past its last beat, flip-flops at 0, 1 and random
+Core resets, two_full           1,360  the same, every 61 cycles
+Core resets, after_core_reset   4,802  the same, every 3 cycles
+==============================  =====  =====================================================
 
 The steps are odd, so each reset length and start value places resets at both cfg_clk phases and
 at every element of a grid word. After each reset the test checks that the stream stopped without

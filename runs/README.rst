@@ -25,6 +25,7 @@ r14    11c7482*  clock tree         4            +0.314    0         +0.045    -
 r15    be9b337*  routed, no ECO     4            -0.509    -2.304    -0.010    0         0      1,030,149
 r16    02005b0   first ECO round    4            -0.039    -0.085    -0.010    0         0      1,031,283
 r17    e20fae0*  finished           4            +0.360    0         +0.020    0         0      1,047,678
+r19    2ed5cae   signed off         4            +0.360    0         +0.020    0         0      1,047,678
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -44,7 +45,9 @@ stopped there once the spacing rule was dropped. r15 took r14's build through pl
 and ran the same flow without the spacing rule from the clock tree stage to detailed routing. r16
 is a clean rebuild at the release candidate's commit, which repeated r15 figure for figure and was
 stopped in its first ECO round. r17 took r16's build through the clock tree stage (asterisk) and
-ran global and detailed routing with a 1 ns slew limit for the repair at global routing. The
-whole sign-off runs of r04 to r07, r10 and r12 and their figures are in
-each run's record. The last run started with ``--record`` (r12) wrote ``signoff.csv`` in this
-folder.
+ran global and detailed routing with a 1 ns slew limit for the repair at global routing. r19 is
+the clean build of release 1.1 at commit 2ed5cae, from an empty build folder, and repeats r16 and
+r17 figure for figure. r18, a clean build of the same flow, was stopped at global routing when its
+session ended, and is not recorded. The whole sign-off runs of r04 to r07, r10, r12 and r19 and
+their figures are in each run's record. The last run started with ``--record`` (r19) wrote
+``signoff.csv`` in this folder.

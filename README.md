@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![routed layout](runs/img/r10_final.png)
+![routed layout of release 1.1](runs/img/r17_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -16,75 +16,60 @@ in [doc/flow.rst](doc/flow.rst).
 
 ## Status
 
-**Release 1.0 is commit e212586, run r12.** Run r12 is `make signoff` and `make handoff` in a
-fresh clone at that commit from an empty build folder. Its whole `signoff run -j 8 --record` ended
-SIGNOFF PASS, with 29 checks passed, and it meets the hand-off's bar of one clean build at one
-commit. The RTL is frozen at commit 953d6f6 (LANES 4), and the die is the locked outline of
-2,096.64 x 1,398.60 um.
+**Release 1.1 is commit 2ed5cae, run r19.** Run r19 is `make signoff` and `make handoff` in a
+fresh clone at that commit from an empty build folder, with THREADS 4 and ROUTE_THREADS 7. Its
+whole `signoff run -j 8 --record` ended SIGNOFF PASS with 29 checks passed. The project's own
+checks after it passed six of seven, the stage-margin record among them, and failed the layer RC
+correlation, which stands in signoff/pending, so `make signoff` exits with an error for it.
+Every stage figure of r19 is that of the measuring builds r16 and r17, since the flow pins its
+thread counts. The die is the frozen outline of 2,096.64 x 1,398.60
+um, and the RTL is release 1.0's with three changes after freeze (the occupancy record's register
+stage, a local write request in the mapper and the coded-bit shift ahead of the take, see
+doc/plan.rst, Changes after freeze). Later commits on main change documents, records and scripts
+that no stage reads.
 
-Commit e212586's flow is that of commit 2bae72d (run r10), and r12 repeats r10 exactly: every
-stage figure, the final picture and `runs/signoff.csv` are the same, since the flow pins its
-thread counts.
+Release 1.0 is commit e212586, run r12, and stays buildable from that commit.
 
-**Release 1.1 is in progress on main and has no signed-off build yet.** Main differs from release
-1.0 in three RTL places after freeze (the occupancy record's register stage, a local write request
-in the mapper and the coded-bit shift ahead of the take, see doc/plan.rst, Changes after freeze),
-in a floorplan that takes the frozen outline as an input, in clock balancing that runs again on the
-global routes, and in a 1 ns slew limit for the repair at global routing. The measuring builds are
-runs r14 to r17:
+Open, and listed in [signoff/pending](signoff/pending) with their figures and attempts, so r19 was
+not run with `--release`:
 
-- r14 reached the clock tree stage's 0.3 ns margin (+0.314 ns without it) and stopped at global
-  routing three times, each fixed.
-- r15 and r16 (r16 a clean rebuild at commit 02005b0) routed without the slew limit and moved
-  0.824 ns from the clock tree stage, on weak drivers of long wires.
-- r17 added the slew limit at global routing: routed WNS +0.360 ns, a move of 0.045 ns, so the
-  margins record passes. After its ECO rounds the final block has setup +0.360 ns and hold +0.020
-  ns. No sign-off run was made on it, since it is not a clean build.
+- Layer RC correlation. The global-route estimate puts 50.3% of the nets over 100 um within
+  10% of OpenRCX (90% required) and 89 of the 100 worst paths within 5% (r19). Coupling
+  sets the spread, and no per-layer capacitance gets past about 56% (record r07c).
+- Clock skew. core_clk's skew at the flip-flops is 0.418 ns at the slow corner (r19), against the
+  0.3 ns target that doc/plan.rst derives. The gated branches are balanced on the global routes, so
+  the register tree itself sets it: the free flip-flops spread over 0.383 ns. cfg_clk lands 0.118
+  ns before core_clk's mean, against an aim of 0.04 ns.
 
-The release build, one `make signoff` from an empty build folder at one commit of main, has not
-been run. Until it has, release 1.0 is the release, and the table below gives its figures.
-
-Open, and listed in [signoff/pending](signoff/pending) with their figures and attempts:
-
-- Layer RC correlation. The global-route estimate puts 51.4% of the nets over 100 um within 10%
-  of OpenRCX (90% required) and 81 of the 100 worst paths within 5% (r12). Coupling sets the
-  spread, and no per-layer capacitance gets past about 56% (record r07c). A fit made on r13's own
-  routed block reached 45.7% and 55 paths. In main's flow (r17) the installed fit reads 50.3% and
-  89 paths, and a fit on r17 itself 50.6% and 73 paths.
-- Stage margin. Routed WNS moved 0.497 ns from the clock tree stage's figure (r12), against 0.3
-  ns. Main's flow passes the record in r17 (a move of 0.045 ns), which is not a signed-off clean
-  build.
-- Clock skew. core_clk's skew at the flip-flops is 0.563 ns at the slow corner (r12), against the
-  0.3 ns target that doc/plan.rst derives. In main's flow the clock tree stage reaches 0.266 ns,
-  and on the global routes the gated branches are balanced within 0.06 ns, so the register tree
-  alone sets 0.342 ns there and 0.418 ns on r17's final block.
-
-Because these rows are open, r12 was not run with `--release`. Six mutants survive the sign-off
-draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves three
-undecided (doc/verification.rst).
+Also open, and not sign-off items: placement ends at +0.164 ns against its 0.3 ns margin (r19, the
+dci_encoder span check and the dmrs_gen c_init product), and hold at the SRAM data inputs is short
+before the ECO (-0.407 ns at the slow corner), which the ECO repairs. Six mutants survive the
+sign-off draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves
+three undecided, and `make sweep-mutants` finds all six equal to the RTL at every port in 7,391
+simulated runs (doc/verification.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r12 |
-| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r12 |
-| Synthesized cells | ceiling 62,000 | 40,318 (40,001 logic cells) | signoff size, r12 |
-| Line and branch coverage | at least 90% | 99.55% and 98.72% | signoff coverage, r12 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r12 |
-| Die area | 2,932,000 to 2,932,400 um2 | 2,932,361 um2 | signoff goals, r12 |
-| Utilization (core less keep-out) | 53% at the floorplan | 52.99% | r03, 953d6f6 (r08 and r12 the same) |
-| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.137 ns, hold +0.021 ns | signoff slack, r12 |
-| Static IR drop per rail | at most 2.5% | 0.06% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r12 |
-| Power on the workload | none | 65.5 mW | signoff power, r12 |
-| DRC and LVS with the kit's decks, antenna rule | clean | clean, no net over the ratio | signoff drc, lvs, antenna, r12 |
-| Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r12 |
-| Clock-pin slew | at most 150 ps | 118.1 ps | signoff clocks, r12 |
-| Placed cells, final block | none | 51,834 (59,919 in r07) | signoff placement, r12 |
-| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.563 ns | `reports/final_clock.txt`, r12 |
-| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 51.4% of 10,457 nets (global-route estimate) | `make correlation`, r12 |
-| 100 worst setup paths, pre-route against OpenRCX | within 5% | 81 of 100 (global-route estimate) | `make correlation`, r12 |
-| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | moved 0.497 ns, 0.3 ns carried | `make margins`, r12 |
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r19 |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r19 |
+| Synthesized cells | ceiling 62,000 | 40,708 (40,391 logic cells) | signoff size, r19 |
+| Line and branch coverage | at least 90% | 99.55% and 98.73% | signoff coverage, r19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r19 |
+| Die area | 2,932,000 to 2,932,400 um2 | 2,932,361 um2 | signoff goals, r19 |
+| Utilization (core less keep-out) | 53% at the floorplan | 53.13% | floorplan stage, r19 |
+| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.364 ns, hold +0.022 ns | signoff slack, r19 |
+| Static IR drop per rail | at most 2.5% | 0.065% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r19 |
+| Power on the workload | none | 66.0 mW | signoff power, r19 |
+| DRC and LVS with the kit's decks, antenna rule | clean | clean, no net over the ratio | signoff drc, lvs, antenna, r19 |
+| Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r19 |
+| Clock-pin slew | at most 150 ps | 131.9 ps | signoff clocks, r19 |
+| Placed cells, final block | none | 52,911 | signoff placement, r19 |
+| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.418 ns | `reports/final_clock.txt`, r19 |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 50.3% of 10,958 nets (global-route estimate) | `make correlation`, r19 |
+| 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 (global-route estimate) | `make correlation`, r19 |
+| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | routed 0.045 ns faster (+0.314 to +0.360 ns), 0.3 ns carried | `make margins`, r19 |
 
-runs/signoff.csv is r12's record, and the run records are in [runs/](runs/README.rst).
+runs/signoff.csv is r19's record, and the run records are in [runs/](runs/README.rst).
 
 ## Size
 
