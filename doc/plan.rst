@@ -762,7 +762,7 @@ From r08 on, the placement stage lets nearby constant loads share a tie cell, wh
 8,000 of the 9,850 tie cells that repair_tie_fanout places at the floorplan. The floorplan keeps
 one tie cell a load, so that the outline sized from it stays as frozen.
 
-.. image:: ../runs/img/r17_final.png
+.. image:: ../runs/img/r19_final.png
 
 The routed block of runs r17 and r19, release 1.1 (the same layout). The keep-out is the empty
 corner at the north-east.

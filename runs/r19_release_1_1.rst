@@ -10,10 +10,13 @@ that release 1.1 needs.
 Run r18, a build of the same flow at commit cdbed5c from an empty folder, was stopped at global
 routing when its session ended. It is not recorded, and r19 did not reuse its folder.
 
-.. image:: img/r17_final.png
+.. image:: img/r19_final.png
 
-The picture is r17's: r19's ``final.png`` and ``reports/grt_congestion.png`` have the same bytes as
-r17's committed pictures (same md5), so they are not committed twice.
+r19's ``final.png`` and ``reports/grt_congestion.png`` have the same bytes as r17's pictures (same
+md5), as the layout is the same. The global-route usage by gcell (56,454 gcells, none over
+capacity, 15,848 at 90% to 100%):
+
+.. image:: img/r19_grt_congestion.png
 
 Stages
 ------

@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![routed layout of release 1.1](runs/img/r17_final.png)
+![routed layout of release 1.1](runs/img/r19_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
