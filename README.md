@@ -74,9 +74,10 @@ runs/signoff.csv is r19's record, and the run records are in [runs/](runs/README
 ## Size
 
 The frozen RTL synthesizes to 40,318 cells with 8,701 flip-flops and 708,819 um2 at LANES 4 (run
-r03, commit 953d6f6). Release 1.1's RTL, with its three changes after freeze, synthesizes to 40,708
-cells with 8,725 flip-flops and 712,288 um2 (run r19). The planned size had been about 31,000 cells. The function was neither
-padded nor cut to meet it, and the outline was derived at RTL freeze from the synthesized area.
+r03, commit 953d6f6). Release 1.1's RTL, with its three changes after freeze, synthesizes to
+40,708 cells with 8,725 flip-flops and 712,288 um2 (run r19). The planned size had been about
+31,000 cells. The function was neither padded nor cut to meet it, and the outline was derived at
+RTL freeze from the synthesized area.
 `make unit-sizes` gives the size by unit (run r09, commit 4e4f167). It keeps each unit of the top
 level as its own module, so the sum is 11.7% above the flat count, which optimizes across units.
 
