@@ -257,7 +257,7 @@ proc balance_gated_branches {label update_command} {
   }
   set first $offsets
   set hops [dict create]
-  for {set pass 0} {$pass < 6} {incr pass} {
+  for {set pass 0} {$pass < 12} {incr pass} {
     # Sort the branches into early and late ones
     set early {}
     set late {}
@@ -374,4 +374,246 @@ proc balance_cfg_clk {label update_command} {
   set offset [expr {[mean_latency $cfg_pins cfg_clk] - [mean_latency $core_pins core_clk]}]
   puts [format "clock: %s cfg_clk %+.3f ns from core_clk's mean, %d chain buffers, now %+.3f ns" $label $first \
     [llength [delay_chain cfg_clk_delay [$block findNet cfg_clk]]] $offset]
+}
+
+# Size the tree builder's buffers to the smallest that keeps each net's slew within a target
+# Every buffer starts at the smallest size, and each pass moves the buffers whose worst load slew is over the
+# target one size up, until none is.
+proc size_tree_buffers {leaf_target leaf_sizes inner_target inner_sizes} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set buffers {}
+  set all_sizes [lsort -unique [concat $leaf_sizes $inner_sizes]]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] && [[$inst getMaster] getName] in $all_sizes} {
+      lappend buffers $inst
+    }
+  }
+  set before {}
+  foreach inst $buffers {
+    dict incr before [[$inst getMaster] getName]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      dict set size_list $inst $leaf_sizes
+      dict set target $inst $leaf_target
+    } else {
+      dict set size_list $inst $inner_sizes
+      dict set target $inst $inner_target
+    }
+    $inst swapMaster [$db findMaster [lindex [dict get $size_list $inst] 0]]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    estimate_parasitics -placement
+    set raised 0
+    set worst 0.0
+    foreach inst $buffers {
+      set net [[$inst findITerm X] getNet]
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$iterm getName /]]
+        set value [get_property $pin slew_max]
+        set slew [expr {max($slew, $value)}]
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > [dict get $target $inst]} {
+        set sizes [dict get $size_list $inst]
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index < [llength $sizes] - 1} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr raised
+        }
+      }
+    }
+    puts [format "clock: sizing pass %d, worst load slew %.3f ns, %d buffers one size up" $pass $worst $raised]
+    if {$raised == 0} break
+  }
+  set after {}
+  foreach inst $buffers {
+    dict incr after [[$inst getMaster] getName]
+  }
+  puts "clock: tree buffers sized to $leaf_target ns at leaves and $inner_target ns inside, from $before to $after"
+}
+
+# Take out the tree builder's latency buffers
+# The tree builder delays the register tree and the gate tree against each other with its own estimate of the
+# stage delays, which no longer holds once the stages are sized. The flow balances both again itself.
+proc remove_latency_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      remove_delay_buffer $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed latency buffers of the tree builder taken out"
+}
+
+# Give flip-flops that hang on an inner tree net a leaf buffer of their own
+# The tree builder leaves a few clusters of one or two flip-flops on the last inner nets, a whole stage
+# ahead of the other flip-flops.
+proc buffer_inner_sinks {cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    set net [[$inst findITerm X] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_leaf_inner_$added]
+    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_leaf_inner_$added]
+    $output setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr added
+  }
+  puts "clock: $added leaf buffers added for flip-flops on inner tree nets"
+}
+
+# Delay the register tree's root to the latest gated branch
+# The gated branches can only be delayed further, one buffer at a time, so the free flip-flops go to about
+# the latest branch's mean and every other branch is then brought to them.
+proc balance_register_root {label update_command cell} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_regs_0_core_clk]
+  if {$root eq "NULL"} {
+    stage_fail "no register tree root clkbuf_regs_0_core_clk"
+  }
+  eval $update_command
+  set free_pins {}
+  set gated_pins [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set gate [driving_gate [[$inst findITerm CLK] getNet]]
+    if {$gate eq ""} {
+      lappend free_pins $pin
+    } else {
+      dict lappend gated_pins [$gate getName] $pin
+    }
+  }
+  set latest -1e9
+  dict for {gate_name pins} $gated_pins {
+    set latest [expr {max($latest, [mean_latency $pins core_clk])}]
+  }
+  set free_mean [mean_latency $free_pins core_clk]
+  set first [expr {$free_mean - $latest}]
+  set step 0.12
+  set added 0
+  lassign [$root getLocation] x y
+  while {$free_mean < $latest - $step / 2 && $added < 20} {
+    set input [$root findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] core_clk_regs_delay_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block core_clk_regs_delay_${added}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr added
+    eval $update_command
+    set next [mean_latency $free_pins core_clk]
+    if {$next - $free_mean > 0.02} {
+      set step [expr {$next - $free_mean}]
+    }
+    set free_mean $next
+  }
+  puts [format "clock: %s free flops %+.3f ns from the latest gated branch, %d root delay buffers, now %+.3f ns" \
+    $label $first $added [expr {$free_mean - $latest}]]
+}
+
+# Size leaf buffers to bring each leaf's flip-flops to their clock's mean
+# Each round moves a leaf that is early by more than the window one size down and a late one one size up,
+# and keeps only the moves that brought the leaf nearer the mean within the slew limit.
+proc trim_leaf_sizes {label update_command sizes max_slew window} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach clock_name {core_clk cfg_clk} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
+      if {$driver eq ""} continue
+      set leaf [$driver getInst]
+      if {![string match clkbuf_* [$leaf getName]] || [[$leaf getMaster] getName] ni $sizes} continue
+      dict lappend leaves [$leaf getName] $pin
+    }
+    set rounds {}
+    for {set round 0} {$round < 4} {incr round} {
+      eval $update_command
+      set all {}
+      dict for {name pins} $leaves {
+        lappend all {*}$pins
+      }
+      set target [mean_latency $all $clock_name]
+      set offsets [dict create]
+      set moved {}
+      dict for {name pins} $leaves {
+        set offset [expr {[mean_latency $pins $clock_name] - $target}]
+        dict set offsets $name $offset
+        set inst [$block findInst $name]
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$offset > $window && $index < [llength $sizes] - 1} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          lappend moved [list $inst [lindex $sizes $index]]
+        } elseif {$offset < -$window && $index > 0} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index - 1}]]]
+          lappend moved [list $inst [lindex $sizes $index]]
+        }
+      }
+      if {![llength $moved]} break
+      eval $update_command
+      set kept 0
+      foreach entry $moved {
+        lassign $entry inst old
+        set name [$inst getName]
+        set offset [expr {[mean_latency [dict get $leaves $name] $clock_name] - $target}]
+        set slew 0.0
+        foreach pin [dict get $leaves $name] {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if {abs($offset) >= abs([dict get $offsets $name]) || $slew > $max_slew} {
+          $inst swapMaster [$db findMaster $old]
+        } else {
+          incr kept
+        }
+      }
+      lappend rounds "[llength $moved]/$kept"
+    }
+    eval $update_command
+    set early 1e9
+    set late -1e9
+    set all {}
+    dict for {name pins} $leaves {
+      set mean [mean_latency $pins $clock_name]
+      set early [expr {min($early, $mean)}]
+      set late [expr {max($late, $mean)}]
+    }
+    puts [format "clock: %s %s leaves trimmed in rounds (tried/kept) %s, leaf means %.3f to %.3f ns" $label $clock_name \
+      $rounds $early $late]
+  }
 }

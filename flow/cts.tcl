@@ -27,9 +27,9 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off the clock for the tree"
 
 # Build the trees
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most. Gated branches are
-# balanced by level against free ones. The tree gets no non-default rule, since repair after a tree with one
-# stopped on ODB-0445.
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most. Repeaters stand
+# 300 um apart: at 100 um, run r19's trunk and upper stages were mostly repeaters, 16 levels deep. The tree gets
+# no non-default rule, since repair after a tree with one stopped on ODB-0445.
 set clock_buffers {}
 foreach name $cells_clock_cells {
   if {[string match sg13g2_buf_* $name]} {
@@ -39,11 +39,11 @@ foreach name $cells_clock_cells {
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
-  -balance_levels \
+  -distance_between_buffers 300 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
@@ -261,11 +261,23 @@ foreach entry $macro_clock_pins {
     $macro_clock_buffer [$feed getName] [expr {[lindex [lsort -real -index 0 $candidates] 0 0] / $dbu}]]
 }
 
-# Balance the gated branches and cfg_clk on placement parasitics
-# The global route stage balances them again on its routes.
+# Size the tree
+# Leaves take the smallest buffer that keeps their clock pins within 0.10 ns of slew at the slow corner, which
+# leaves 0.05 ns of the 0.15 ns limit for routing. Inner stages take buf_8 or buf_16 within 0.07 ns, so that
+# their delay stays close to buf_16's and the long inner nets carry less estimate error.
+remove_latency_buffers
+buffer_inner_sinks sg13g2_buf_4
+size_tree_buffers 0.10 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.07 {sg13g2_buf_8 sg13g2_buf_16}
+
+# Balance the register tree, the gated branches and cfg_clk on placement parasitics
+# Leaf sizes then trim each leaf's flip-flops to their clock's mean. The global route stage repeats the
+# balancing and the trim on its routes.
+set cts_update {estimate_parasitics -placement; sta::worst_slack_cmd max}
 read_tree_constraints
-balance_gated_branches "clock tree" {estimate_parasitics -placement; sta::worst_slack_cmd max}
-balance_cfg_clk "clock tree" {estimate_parasitics -placement; sta::worst_slack_cmd max}
+balance_register_root "clock tree" $cts_update sg13g2_buf_8
+balance_gated_branches "clock tree" $cts_update
+balance_cfg_clk "clock tree" $cts_update
+trim_leaf_sizes "clock tree" $cts_update {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.12 0.03
 
 # Legalize the tree buffers
 detailed_placement

@@ -27,10 +27,9 @@ estimate_parasitics -global_routing
 report_setup "global route, before repair, $::stage_setup_margin ns margin,"
 report_hold "global route, before repair,"
 
-# Repair slew, capacitance and setup on the routed wires
+# Repair slew, capacitance, setup and hold on the routed wires
 # The routes detour around the SRAMs and their pin channels, and a few one-drive gates then drive 0.1 pF
-# with 2.5 ns slews that placement estimates did not show, so setup is repaired here. Hold waits for the
-# ECO stage: each delay cell here reroutes its neighbourhood, which took over ten minutes for 150 endpoints.
+# with 2.5 ns slews that placement estimates did not show, so setup is repaired here.
 global_route -start_incremental
 
 # Balance the gated branches and cfg_clk again on the global routes
@@ -42,6 +41,7 @@ global_route -start_incremental
 set grt_update {estimate_parasitics -placement; estimate_parasitics -global_routing; sta::worst_slack_cmd max}
 balance_gated_branches "global route" $grt_update
 balance_cfg_clk "global route" $grt_update
+trim_leaf_sizes "global route" $grt_update {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.12 0.03
 
 # Repair with a slew limit of 1 ns
 # In run r15 the routed block's worst paths ran through single gates that drove 0.1 to 0.4 pF of long wire
@@ -50,6 +50,25 @@ balance_cfg_clk "global route" $grt_update
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
+
+# Repair hold at both corners
+# The slew repair above speeds up paths that the clock tree stage had repaired, so hold is repaired again
+# here, where the routes are known. The margins come from the per-endpoint hold slack moves between the
+# global routes and the routed, extracted block of run r19 (make hold-margin). Paths between the two clocks
+# lost the most there, so they carry a margin of their own, set as extra hold uncertainty for the repair.
+set hold_margin 0.05
+set crossing_margin 0.13
+set hold_uncertainty 0.05
+set crossing_uncertainty [expr {$hold_uncertainty + max(0.0, $crossing_margin - $hold_margin)}]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+estimate_parasitics -global_routing
+report_hold "global route, before hold repair, with the crossing margin,"
+unset_dont_use $cells_hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_stage_dont_use $cells_hold_cells
+set_clock_uncertainty -hold $hold_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $run_dir/reports/grt_incremental_congestion.rpt
