@@ -9,7 +9,7 @@ the stage), so that such wires are buffered where the routes are already known.
 
 The stages from global routing on ran in a clone of commit e20fae0 (branch grt-slew, main's flow
 at 02005b0 with this one change), on run r16's build folder copied after its clock tree stage,
-with THREADS 4 and ROUTE_THREADS 7. The change went into main as commit 7f74ada.
+with THREADS 4 and ROUTE_THREADS 7. The change went into main as commit 1f0f1c1.
 
 .. image:: img/r17_grt_congestion.png
 

@@ -3,7 +3,7 @@ r19: clean build of release 1.1
 
 ``make signoff`` and then ``make handoff`` in a fresh clone at commit 2ed5cae, from an empty build
 folder, with THREADS 4 and ROUTE_THREADS 7, in one session from 01:39 to 05:48. The commit's flow is
-that of commit 7f74ada (the 1 ns slew limit at global routing); the commits after it change
+that of commit 1f0f1c1 (the 1 ns slew limit at global routing); the commits after it change
 documents, records, pictures and signoff/pending only. This is the one clean build at one commit
 that release 1.1 needs.
 
