@@ -101,7 +101,7 @@ drt: grt
 # The second round repairs what the first round's own buffers and reroutes left, and runs when nothing is left.
 ECO_RUN = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl
 eco: drt
-	$(call stage,eco,$(RUN_DIR),flow/eco.tcl flow/backend.tcl flow/extract.tcl $(STAGE_FILES) $(RUN_DIR)/7_route.odb \
+	$(call stage,eco,$(RUN_DIR),flow/eco.tcl flow/backend.tcl flow/extract.tcl scripts/clock_report.tcl $(STAGE_FILES) $(RUN_DIR)/7_route.odb \
 	  $(RUN_DIR)/route_spef/slow.spef $(RUN_DIR)/route_spef/fast.spef,ROUTE_THREADS=$(ROUTE_THREADS),$(RUN_DIR)/8_eco.odb,\
 	  ECO_FROM=7_route ECO_FROM_SPEF=route_spef ECO_TO=8_eco_1 ECO_TO_SPEF=eco_1_spef $(ECO_RUN) && \
 	  ECO_FROM=8_eco_1 ECO_FROM_SPEF=eco_1_spef ECO_TO=8_eco ECO_TO_SPEF=eco_spef $(ECO_RUN))
@@ -129,16 +129,17 @@ finish: eco_last
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd image=$(RUN_DIR)/final.png)
 
-# Pictures of the global routes' usage by gcell and of the routed clock nets
-# OpenROAD draws them without a display, from the stored databases.
+# Pictures of the global routes' usage by gcell, of the routed clock nets and of the clock tree cells by level
+# OpenROAD draws the first two without a display, from the stored databases, and KLayout the third from OpenROAD's shapes.
 PICTURE_RUNTIME = $(abspath $(RUN_DIR))/pictures_runtime
 PICTURE_RUN = XDG_RUNTIME_DIR=$(PICTURE_RUNTIME) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
 pictures: finish
-	$(call stage,pictures,$(RUN_DIR),scripts/layout_pictures.tcl $(RUN_DIR)/6_grt.odb $(RUN_DIR)/final.odb,,\
-	  $(RUN_DIR)/reports/final_clock_nets.png,\
+	$(call stage,pictures,$(RUN_DIR),scripts/layout_pictures.tcl scripts/clock_levels.py scripts/cell_classes.tcl $(STAGE_FILES) \
+	  $(RUN_DIR)/6_grt.odb $(RUN_DIR)/final.odb,,$(RUN_DIR)/reports/final_clock_levels.png,\
 	  mkdir -p -m 700 $(PICTURE_RUNTIME) && \
 	  PICTURE_KIND=congestion PICTURE_ODB=$(RUN_DIR)/6_grt.odb PICTURE_PNG=$(RUN_DIR)/reports/grt_congestion.png $(PICTURE_RUN) && \
-	  PICTURE_KIND=clock PICTURE_ODB=$(RUN_DIR)/final.odb PICTURE_PNG=$(RUN_DIR)/reports/final_clock_nets.png $(PICTURE_RUN))
+	  PICTURE_KIND=clock PICTURE_ODB=$(RUN_DIR)/final.odb PICTURE_PNG=$(RUN_DIR)/reports/final_clock_nets.png $(PICTURE_RUN) && \
+	  PICTURE_KIND=clock_levels PICTURE_ODB=$(RUN_DIR)/final.odb PICTURE_PNG=$(RUN_DIR)/reports/final_clock_levels.png $(PICTURE_RUN))
 
 # Hand-off views, each timing view and each mode's constraints in a session of its own
 # With several corners loaded, a view takes the slow corner's clock-to-output, which would hide hold at the top.

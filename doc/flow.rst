@@ -25,7 +25,9 @@ Command                     Result
 ``make finish``             clock tree, routing, the ECO rounds and the final database and GDS
 ``make views``              the hand-off views in ``build/epdcch/views``
 ``make pictures``           ``reports/grt_congestion.png``, the global routes' usage by gcell,
-                            and ``reports/final_clock_nets.png``, the routed clock nets
+                            ``reports/final_clock_nets.png``, the routed clock nets, and
+                            ``reports/final_clock_levels.png``, the clock tree cells coloured
+                            by level over the placement
 ``make signoff``            the whole flow, the machine's ``signoff`` command and the project's
                             own checks
 ``make ci-flow``            the flow through detailed placement, as CI runs it

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/extract.tcl
+source scripts/clock_report.tcl
 
 # Pick the round's input and output
 # Each round starts from the previous round's database and its extracted parasitics.
@@ -86,15 +87,143 @@ proc layout_record {} {
   return $record
 }
 
-if {$repair} {
-  set before [layout_record]
+# Mean slow-corner clock arrival at a clock's flops, SRAMs excluded, as the clock report counts them
+proc flop_mean_latency {clock_name} {
+  set pins {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && [regexp {^sg13g2_s?df} [$master getName]]} {
+      lappend pins $pin
+    }
+  }
+  return [mean_latency $pins $clock_name]
+}
 
-  # Repair on the routed parasitics with incremental global routing
-  # Hold repair stops at 0.02 ns here: the wires are real, and each delay cell costs a reroute.
+# Measure cfg_clk's flops against core_clk's mean
+proc cfg_clk_offset {} {
+  sta::find_timing
+  return [expr {[flop_mean_latency cfg_clk] - [flop_mean_latency core_clk]}]
+}
+
+# List the alignment chain's cells, port first
+proc chain_cells {} {
+  set cells {}
+  foreach inst [delay_chain cfg_clk_delay [[ord::get_db_block] findNet cfg_clk]] {
+    lappend cells "[$inst getName] [[$inst getMaster] getName]"
+  }
+  return [join $cells ", "]
+}
+
+# Size the alignment chain's buffers one at a time, keeping each size that brings cfg_clk nearer
+# Passes repeat until none moves a buffer. A size is kept only for a gain of 1 ps or more, so that no cell
+# is rerouted for nothing. Returns the last offset.
+proc size_chain {offset core_mean} {
+  set sizes {}
+  foreach cell $::cells_clock_cells {
+    if {[string match sg13g2_buf_* $cell]} {
+      lappend sizes $cell
+    }
+  }
+  set chain [delay_chain cfg_clk_delay [[ord::get_db_block] findNet cfg_clk]]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst $chain {
+      set current [[$inst getMaster] getName]
+      set best $current
+      foreach cell $sizes {
+        if {$cell eq $current} continue
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        sta::find_timing
+        set trial [expr {[flop_mean_latency cfg_clk] - $core_mean}]
+        if {abs($trial) < abs($offset) - 0.001} {
+          set best $cell
+          set offset $trial
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $current} {
+        set moved 1
+      }
+    }
+    if {!$moved} break
+  }
+  return $offset
+}
+
+# Start incremental global routing, once, before the first change
+# Global routing reroutes only the nets that change after it starts. Its stored routes are loaded here,
+# while every net has one, since the parasitic estimate fails on a net without a route.
+proc start_incremental_routing {} {
+  global signal_layer_min signal_layer_max tech_dir
+  if {[info exists ::incremental_routing]} return
+  set ::incremental_routing 1
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
   source $tech_dir/routing.tcl
-
   global_route -start_incremental
+  if {![grt::have_routes]} {
+    stage_fail "eco: no global routes stored in the database"
+  }
+}
+
+set before [layout_record]
+
+# Trim the cfg_clk alignment chain on the extracted wires
+# The two trees' global-route estimates err in opposite directions, so cfg_clk can land 0.1 ns off
+# core_clk's mean once routed. Only the first round trims, on the detailed router's own wires. A resized
+# buffer keeps its nets' extracted parasitics and takes its new pin capacitance from Liberty. A trim turns
+# the round's repair on, which legalizes the resized cells and routes their nets again.
+if {$from_stage eq "7_route"} {
+  set trim_start [clock seconds]
+  sta::find_timing
+  set core_mean [flop_mean_latency core_clk]
+  set first [expr {[flop_mean_latency cfg_clk] - $core_mean}]
+  set offset $first
+  set chain_before [chain_cells]
+  puts "eco: cfg_clk chain before: $chain_before"
+  puts [format "eco: cfg_clk %+.3f ns from core_clk's mean %.3f ns, slow corner, extracted" $first $core_mean]
+  if {abs($offset) > 0.02} {
+    start_incremental_routing
+    set repair 1
+    set offset [size_chain $offset $core_mean]
+
+    # Add or remove one chain buffer when sizes alone miss 0.04 ns
+    # A buffer adds about 0.13 ns, so the sizes are searched again around it. Its nets have no extracted
+    # wires until the round's extraction, so its estimate counts pin capacitance only.
+    if {abs($offset) > 0.04} {
+      puts "eco: cfg_clk chain with sizes alone: [chain_cells]"
+      set chain [delay_chain cfg_clk_delay [$block findNet cfg_clk]]
+      if {$offset < 0} {
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        set port [[$block findBTerm cfg_clk] getBBox]
+        add_delay_buffer cfg_clk_delay sg13g2_buf_4 [$block findNet cfg_clk] \
+          [list [expr {[$port xMax] / $dbu + 10}] [expr {[$port yMin] / $dbu}]]
+        puts [format "eco: cfg_clk sizes reach %+.3f ns only, one sg13g2_buf_4 added to the chain" $offset]
+      } elseif {[llength $chain]} {
+        set removed [[lindex $chain 0] getName]
+        remove_delay_buffer [lindex $chain 0]
+        puts [format "eco: cfg_clk sizes reach %+.3f ns only, %s removed from the chain" $offset $removed]
+      }
+      sta::find_timing
+      set offset [size_chain [expr {[flop_mean_latency cfg_clk] - $core_mean}] $core_mean]
+    }
+
+    # Check the kept sizes with a full update
+    sta::worst_slack_cmd max
+    set offset [expr {[flop_mean_latency cfg_clk] - $core_mean}]
+  }
+  set chain_after [chain_cells]
+  puts "eco: cfg_clk chain after: $chain_after"
+  puts [format "eco: cfg_clk %+.3f ns from core_clk's mean after sizing, estimated on extracted wires, %d s" \
+    $offset [expr {[clock seconds] - $trim_start}]]
+  if {$chain_after ne $chain_before} {
+    report_hold "eco, after the chain trim,"
+  }
+}
+
+if {$repair} {
+  # Repair on the routed parasitics with incremental global routing
+  # Hold repair stops at 0.02 ns here: the wires are real, and each delay cell costs a reroute.
+  start_incremental_routing
 
   # Estimate changed nets from their global routes
   # Without an estimate source, repair times every net that it resizes, swaps or buffers on wire-load
@@ -309,4 +438,8 @@ report_setup "eco, extracted,"
 report_hold "eco, extracted,"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $run_dir/reports/${to_stage}_endpoints.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end > $run_dir/reports/${to_stage}_hold_endpoints.txt
-stage_summary eco $run_dir/reports/${to_stage}_summary.txt [list drc_markers $markers]
+
+# Measure cfg_clk against core_clk on the new extraction
+set final_offset [cfg_clk_offset]
+puts [format "eco: cfg_clk %+.3f ns from core_clk's mean, slow corner, extracted" $final_offset]
+stage_summary eco $run_dir/reports/${to_stage}_summary.txt [list drc_markers $markers cfg_clk_offset_ns [format %.3f $final_offset]]
