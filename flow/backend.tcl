@@ -451,10 +451,12 @@ proc remove_latency_buffers {} {
 
 # Give flip-flops that hang on an inner tree net a leaf buffer of their own
 # The tree builder leaves a few clusters of one or two flip-flops on the last inner nets, a whole stage
-# ahead of the other flip-flops.
+# ahead of the other flip-flops. The flip-flops of one net are split into groups of eight within 60 um, as
+# the tree builder's own leaves are: in run r20 one buf_4 drove five flip-flops over 220 um of wire.
 proc buffer_inner_sinks {cell} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set reach [expr {60.0 * $dbu}]
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -463,29 +465,56 @@ proc buffer_inner_sinks {cell} {
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks $iterm
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
       }
     }
-    if {![llength $sinks]} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] - x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+
+    # Group the sinks from west to east
+    set groups {}
+    foreach sink [lsort -real -index 1 $sinks] {
+      lassign $sink iterm x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] members x0 y0 x1 y1
+        set nx0 [expr {min($x0, $x)}]
+        set ny0 [expr {min($y0, $y)}]
+        set nx1 [expr {max($x1, $x)}]
+        set ny1 [expr {max($y1, $y)}]
+        if {[llength $members] < 8 && hypot($nx1 - $nx0, $ny1 - $ny0) <= $reach} {
+          lset groups $index [list [concat $members [list $sink]] $nx0 $ny0 $nx1 $ny1]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $sink] $x $y $x $y]
+      }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_leaf_inner_$added]
-    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_leaf_inner_$added]
-    $output setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $output
+
+    # Drive each group from a buffer at its centre
+    foreach group $groups {
+      set members [lindex $group 0]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $members {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_leaf_inner_$added]
+      $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_leaf_inner_$added]
+      $output setSigType CLOCK
+      foreach sink $members {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr added
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    incr added
   }
   puts "clock: $added leaf buffers added for flip-flops on inner tree nets"
 }
@@ -545,9 +574,20 @@ proc balance_register_root {label update_command cell} {
     $label $first $added [expr {$free_mean - $latest}]]
 }
 
+# Worst slew at a leaf's clock pins
+proc leaf_slew {pins} {
+  set slew 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
 # Size leaf buffers to bring each leaf's flip-flops to their clock's mean
 # Each round moves a leaf that is early by more than the window one size down and a late one one size up,
-# and keeps only the moves that brought the leaf nearer the mean within the slew limit.
+# and keeps only the moves that brought the leaf nearer the mean within the slew limit. A leaf already over
+# the slew limit moves up whatever its offset, and keeps the move if it lowers the slew: in run r20 a buf_4
+# leaf read 0.31 ns on the global routes and every move that would have mended it was turned down.
 proc trim_leaf_sizes {label update_command sizes max_slew window} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -571,13 +611,18 @@ proc trim_leaf_sizes {label update_command sizes max_slew window} {
       }
       set target [mean_latency $all $clock_name]
       set offsets [dict create]
+      set slews [dict create]
       set moved {}
       dict for {name pins} $leaves {
         set offset [expr {[mean_latency $pins $clock_name] - $target}]
         dict set offsets $name $offset
+        dict set slews $name [leaf_slew $pins]
         set inst [$block findInst $name]
         set index [lsearch $sizes [[$inst getMaster] getName]]
-        if {$offset > $window && $index < [llength $sizes] - 1} {
+        if {[dict get $slews $name] > $max_slew && $index < [llength $sizes] - 1} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          lappend moved [list $inst [lindex $sizes $index]]
+        } elseif {$offset > $window && $index < [llength $sizes] - 1} {
           $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
           lappend moved [list $inst [lindex $sizes $index]]
         } elseif {$offset < -$window && $index > 0} {
@@ -592,14 +637,17 @@ proc trim_leaf_sizes {label update_command sizes max_slew window} {
         lassign $entry inst old
         set name [$inst getName]
         set offset [expr {[mean_latency [dict get $leaves $name] $clock_name] - $target}]
-        set slew 0.0
-        foreach pin [dict get $leaves $name] {
-          set slew [expr {max($slew, [get_property $pin slew_max])}]
-        }
-        if {abs($offset) >= abs([dict get $offsets $name]) || $slew > $max_slew} {
-          $inst swapMaster [$db findMaster $old]
+        set slew [leaf_slew [dict get $leaves $name]]
+        set old_slew [dict get $slews $name]
+        if {$old_slew > $max_slew} {
+          set keep [expr {$slew < $old_slew}]
         } else {
+          set keep [expr {abs($offset) < abs([dict get $offsets $name]) && $slew <= $max_slew}]
+        }
+        if {$keep} {
           incr kept
+        } else {
+          $inst swapMaster [$db findMaster $old]
         }
       }
       lappend rounds "[llength $moved]/$kept"
@@ -607,13 +655,14 @@ proc trim_leaf_sizes {label update_command sizes max_slew window} {
     eval $update_command
     set early 1e9
     set late -1e9
-    set all {}
+    set worst_slew 0.0
     dict for {name pins} $leaves {
       set mean [mean_latency $pins $clock_name]
       set early [expr {min($early, $mean)}]
       set late [expr {max($late, $mean)}]
+      set worst_slew [expr {max($worst_slew, [leaf_slew $pins])}]
     }
-    puts [format "clock: %s %s leaves trimmed in rounds (tried/kept) %s, leaf means %.3f to %.3f ns" $label $clock_name \
-      $rounds $early $late]
+    puts [format "clock: %s %s leaves trimmed in rounds (tried/kept) %s, leaf means %.3f to %.3f ns, worst slew %.3f ns" \
+      $label $clock_name $rounds $early $late $worst_slew]
   }
 }

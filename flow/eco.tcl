@@ -167,6 +167,33 @@ proc start_incremental_routing {} {
 
 set before [layout_record]
 
+# Trim the leaf buffers' sizes on the extracted wires
+# Smaller leaf buffers follow their load closely, and the estimates before routing miss it, so each leaf's
+# flops can land some 0.1 ns from their clock's mean once routed. Only the first round trims. A changed
+# size turns the round's repair on, which legalizes the cell and routes its nets again.
+if {$from_stage eq "7_route"} {
+  set leaf_start [clock seconds]
+  set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set leaf_masters {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      dict set leaf_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  start_incremental_routing
+  trim_leaf_sizes "eco, extracted," {sta::find_timing} $leaf_sizes 0.12 0.03
+  set resized 0
+  dict for {name master} $leaf_masters {
+    if {[[[$block findInst $name] getMaster] getName] ne $master} {
+      incr resized
+    }
+  }
+  puts [format "eco: %d leaf buffers resized on extracted wires, %d s" $resized [expr {[clock seconds] - $leaf_start}]]
+  if {$resized} {
+    set repair 1
+  }
+}
+
 # Trim the cfg_clk alignment chain on the extracted wires
 # The two trees' global-route estimates err in opposite directions, so cfg_clk can land 0.1 ns off
 # core_clk's mean once routed. Only the first round trims, on the detailed router's own wires. A resized
