@@ -348,6 +348,32 @@ margins:
 	if [ -f $(RUN_DIR)/margins.txt ]; then cat $(RUN_DIR)/margins.txt; else tail -n 20 $(RUN_DIR)/margins/*.log; fi; \
 	if [ $$status -ne 0 ]; then echo "margins: FAILED"; exit 1; fi
 
+# Compare hold slack per endpoint on the global routes and extracted, and propose the global routing hold margins
+# Each database and corner is timed in a session of its own, as signoff times them.
+HOLD_GRT_DB ?= $(RUN_DIR)/6_grt.odb
+HOLD_ROUTE_DB ?= $(RUN_DIR)/7_route.odb
+HOLD_SPEF_DIR ?= $(RUN_DIR)/route_spef
+HOLD_DIR ?= $(RUN_DIR)/hold_margin
+HOLD_SUMMARY ?= $(RUN_DIR)/hold_margin.txt
+.PHONY: hold-margin
+hold-margin:
+	@for file in $(HOLD_GRT_DB) $(HOLD_ROUTE_DB) $(HOLD_SPEF_DIR)/slow.spef $(HOLD_SPEF_DIR)/fast.spef; do \
+	  test -r $$file || { echo "hold-margin: no file $$file"; echo "hold-margin: FAILED"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_DIR) $(dir $(HOLD_SUMMARY))
+	@rm -f $(HOLD_DIR)/*.tsv $(HOLD_SUMMARY)
+	@export HOLD_DIR=$(HOLD_DIR) HOLD_GRT_DB=$(HOLD_GRT_DB) HOLD_ROUTE_DB=$(HOLD_ROUTE_DB) \
+	  HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) HOLD_SUMMARY=$(HOLD_SUMMARY); \
+	for run in grt:slow grt:fast route:slow route:fast report:; do \
+	  stage=$${run%%:*}; corner=$${run#*:}; log=$(HOLD_DIR)/$$stage$${corner:+_$$corner}.log; \
+	  echo "hold-margin: $$stage$${corner:+ at the $$corner corner}, log $$log"; \
+	  if ! HOLD_STAGE=$$stage HOLD_CORNERS=$$corner $(OPENROAD) scripts/hold_margin.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "hold-margin: FAILED"; exit 1; \
+	  fi; \
+	  grep '^hold_margin:' $$log; \
+	done
+	@cat $(HOLD_SUMMARY)
+
 # Trace every core_clk flop's clock path on the routed block, with its branches and slowest wires
 CLOCK_PATHS_DB ?= $(RUN_DIR)/final.odb
 .PHONY: clock-paths
