@@ -449,6 +449,79 @@ proc remove_latency_buffers {} {
   puts "clock: $removed latency buffers of the tree builder taken out"
 }
 
+# Split a list of pins {iterm x y} into groups of at most a given size, halving across the wider side
+proc split_pins {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 1]
+    lappend ys [lindex $pin 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]]
+}
+
+# Give tree nets over the fanout limit a stage of buffers
+# With repeaters 300 um apart, the tree builder puts no buffer on the upper levels of a small gated branch,
+# so in run r20 the root buffers of seven branches drove 16 or 32 buffers each, over the kit's fanout limit of
+# 8. Each such net's loads are split into groups of eight by position, and each group gets its own buffer.
+proc split_wide_tree_nets {cell max_fanout} {
+  set block [ord::get_db_block]
+  set added 0
+  set nets 0
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend queue $inst
+    }
+  }
+
+  # Check a split net again, since more than 64 loads give more than eight groups
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    incr nets
+    foreach group [split_pins $loads $max_fanout] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_split_$added]
+      $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_split_$added]
+      $output setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr added
+    }
+    lappend queue $inst
+  }
+  puts "clock: $nets tree nets over a fanout of $max_fanout split by $added buffers"
+}
+
 # Give flip-flops that hang on an inner tree net a leaf buffer of their own
 # The tree builder leaves a few clusters of one or two flip-flops on the last inner nets, a whole stage
 # ahead of the other flip-flops. The flip-flops of one net are split into groups of eight within 60 um, as

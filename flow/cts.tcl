@@ -266,6 +266,7 @@ foreach entry $macro_clock_pins {
 # leaves 0.05 ns of the 0.15 ns limit for routing. Inner stages take buf_8 or buf_16 within 0.07 ns, so that
 # their delay stays close to buf_16's and the long inner nets carry less estimate error.
 remove_latency_buffers
+split_wide_tree_nets sg13g2_buf_8 8
 buffer_inner_sinks sg13g2_buf_4
 size_tree_buffers 0.10 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.07 {sg13g2_buf_8 sg13g2_buf_16}
 
