@@ -167,9 +167,9 @@ proc start_incremental_routing {} {
 
 set before [layout_record]
 
-# Trim the leaf buffers' sizes on the extracted wires
-# Smaller leaf buffers follow their load closely, and the estimates before routing miss it, so each leaf's
-# flops can land some 0.1 ns from their clock's mean once routed. Only the first round trims. A changed
+# Size up the leaf buffers over the slew limit on the extracted wires
+# Only the first round does it. The window of 1 ns keeps every other leaf as it is: trimming leaves to their
+# clock's mean here resized 163 leaves in run r21 for 0.002 ns of skew and 616 um2 of tree area. A changed
 # size turns the round's repair on, which legalizes the cell and routes its nets again.
 if {$from_stage eq "7_route"} {
   set leaf_start [clock seconds]
@@ -181,14 +181,14 @@ if {$from_stage eq "7_route"} {
     }
   }
   start_incremental_routing
-  trim_leaf_sizes "eco, extracted," {sta::find_timing} $leaf_sizes 0.12 0.03
+  trim_leaf_sizes "eco, extracted," {sta::find_timing} $leaf_sizes 0.12 1.0
   set resized 0
   dict for {name master} $leaf_masters {
     if {[[[$block findInst $name] getMaster] getName] ne $master} {
       incr resized
     }
   }
-  puts [format "eco: %d leaf buffers resized on extracted wires, %d s" $resized [expr {[clock seconds] - $leaf_start}]]
+  puts [format "eco: %d leaf buffers over the slew limit sized up on extracted wires, %d s" $resized [expr {[clock seconds] - $leaf_start}]]
   if {$resized} {
     set repair 1
   }
