@@ -6,7 +6,8 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 corners, the clock and power plans, and the block's own hazards. Only faults that could be shown
 with a failing case were reported, and the plan was then fixed. Rows 1 to 12 come from the review
 of the first plan and rows 13 to 18 from a second review of the fixed plan. Rows 19 to 23 come from
-the review of the release 1.1 job, which numbers them 13 to 17. Each fix below is the
+the review of the release 1.1 job, which numbers them 13 to 17, and rows 24 to 27 from the review
+of the release 1.2 job, which numbers them 18 to 21. Each fix below is the
 rule that the specification now states, so where a later row changed an earlier fix, the earlier
 row points to it. The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Every named bench run passes on the RTL of run r02, and on the netlists in the
@@ -225,6 +226,47 @@ whole sign-off run of r07.
      - A bench, coverage, mutant or scan failure blocks release 1.1, which needs SIGNOFF PASS. A
        failing test is never removed or changed.
      - the release run's verdict (r19: SIGNOFF PASS, bench 16 of 16, scan shift passed)
+   * - 24
+     - cfg_clk was 0.008 ns late on r19's global routes and 0.118 ns early extracted, because
+       core_clk's mean rose by 0.065 ns and cfg_clk's fell by 0.064 ns. Balancing on estimates
+       cannot hold 0.04 ns, and smaller buffers raise the error (buf_4 slows by 1.16 ps per fF,
+       buf_16 by 0.29 ps).
+     - high
+     - The first ECO round trims the cfg_clk alignment chain on the routed, extracted block by
+       swapping its buffers' sizes, adds or removes one chain buffer only where sizes alone miss
+       0.04 ns, routes the changed nets again and checks hold after it.
+     - ``final_clock.txt`` and the ECO summary of the measuring builds r20 to r22, and their
+       sign-off hold
+   * - 25
+     - Resizing alone cannot reach 0.3 ns of skew. Routing adds about 0.15 ns to the clock tree
+       stage's figure, no run went below 0.266 ns there, and smaller stages carry more load
+       error. Inner stages kept at buf_16 give about 69,000 um2 and 24 mW, missing both targets.
+     - high
+     - The trunk repeaters go first (buffers 300 um apart instead of 100), then every stage is
+       sized to a slew target. The clock tree stage's skew is held well inside 0.3 ns less the
+       routing addition, and the final skew is judged on OpenRCX parasitics only.
+     - ``cts_clock.txt``, ``grt_clock.txt`` and ``final_clock.txt`` of r20 to r22
+   * - 26
+     - A hold margin read from the worst slacks at global and detailed routing (-0.413 and
+       -0.407 ns) shows a move of 0.006 ns, but the two are different endpoints. Paths between
+       cfg_clk and core_clk lost about 0.13 ns between the two in r19, so routed hold would end
+       near -0.1 ns.
+     - high
+     - Hold is repaired at the global route stage after its slew repair, at both corners, with
+       0.05 ns in general and 0.13 ns on paths between the two clocks. The per-endpoint slack
+       differences between the global-route and extracted databases are reported by ``make
+       hold-margin`` at each corner.
+     - routed, extracted hold before the ECO in r20 to r22, both corners, and ``make
+       hold-margin`` on r20
+   * - 27
+     - The integration notes give core_clk's insertion as 2.55 ns slow and 1.11 ns fast, and the
+       port budgets count from the mean arrival. Smaller buffers are slower per stage (about
+       164 ps for buf_4 against 118 ps for buf_16 at 30 fF), so the insertion could rise
+       unannounced.
+     - medium
+     - The mean insertion must not exceed release 1.1's figures, and the integration notes and
+       the views give the new ones.
+     - ``final_clock.txt`` and the view check of r20 to r22
 
 The first review also recomputed the memory sizes and address maps, the macro area, the pin
 counts on each edge, the registered SRAM read, the five-edge pipeline, the port budgets, the

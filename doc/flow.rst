@@ -92,10 +92,13 @@ What each stage does:
   stops on an unconstrained endpoint.
 * place repairs slew, capacitance, fanout and setup, and legalizes.
 * cts builds the trees, moves tree buffers off nets that would cross an SRAM or run long, hangs
-  each SRAM on its own clock buffer, delays each gated branch to the free flip-flops' insertion
-  delay and cfg_clk to core_clk's, and repairs setup and then hold at both corners.
-* grt routes globally, balances the gated branches and cfg_clk again on the global routes, repairs
-  slew (against 1 ns), capacitance and setup on them, and puts in antenna diodes.
+  each SRAM on its own clock buffer, splits tree nets over a fanout of 8, sizes the tree buffers to
+  their slew targets, delays the register tree to the latest gated branch, each gated branch to the
+  free flip-flops and cfg_clk to core_clk, trims the leaf sizes, and repairs setup and then hold at
+  both corners.
+* grt routes globally, balances the gated branches and cfg_clk and trims the leaves again on the
+  global routes, repairs slew (against 1 ns), capacitance and setup on them, then hold at both
+  corners, and puts in antenna diodes.
 * drt routes in detail, stops on any DRC marker, and extracts both corners with OpenRCX.
 * eco repairs what extraction shows on the routed database (see `The ECO stage`_).
 * eco_last strengthens the slow gates of the paths that extraction still leaves short.
@@ -125,11 +128,14 @@ pdn             Metal1 rails 0.44 um, TopMetal1 straps 4.0 um at a 60.48 um pitc
 global_place    ``place_density`` 0.60, one site of padding each side, eight scan chains
                 (chain 7 for cfg_clk), stripes of 60 um for the chain order
 place           slew and capacitance repaired with 20% in hand
-cts             sink clusters of 8 within 60 um, buffers at most 100 um apart, root buffer
-                sg13g2_buf_16, SRAM clock buffers sg13g2_buf_4, hold margin 0.05 ns
+cts             sink clusters of 8 within 60 um, buffers at most 300 um apart, root buffer
+                sg13g2_buf_16, leaves from sg13g2_buf_4 within 0.10 ns of slew and inner
+                stages from sg13g2_buf_8 within 0.07 ns, leaf trim window 0.03 ns within
+                0.12 ns of slew, SRAM clock buffers sg13g2_buf_4, hold margin 0.05 ns
 grt             Metal2 to Metal5, capacity reduced by 65% on Metal2, 50% on Metal3 and
                 15% on Metal4 and Metal5, 50 congestion iterations, slew limit 1 ns for the
-                repair, antenna ratio margin 20%
+                repair, hold margin 0.05 ns and 0.13 ns between cfg_clk and core_clk,
+                antenna ratio margin 20%
 drt             Metal2 to Metal5, 64 iterations at most
 eco             slew and capacitance margin 10%, setup margin 0.05 ns, hold margin 0.02 ns
 ==============  ===========================================================================
@@ -228,6 +234,14 @@ previous database with its extracted parasitics, repairs, reroutes only the nets
 extracts again and writes the next database (``8_eco_1``, then ``8_eco``). The second round repairs
 what the first round's own buffers and reroutes left, and when nothing is left it copies the
 parasitics and saves the database unchanged.
+
+The first round starts on the clock trees. It sizes up any leaf buffer whose clock pins are over
+0.12 ns of slew on the extracted wires, and it measures cfg_clk's mean insertion against
+core_clk's. Where they differ by more than 0.02 ns, it swaps the sizes of the cfg_clk delay chain's
+buffers, one at a time, while that brings cfg_clk nearer, and adds or removes one chain buffer only
+where sizes alone leave more than 0.04 ns. Each resized or added cell is then legalized and its
+nets are routed again with the round's repair. The stage summary gives the offset after the round
+(``cfg_clk_offset_ns``).
 
 A round repairs, in this order:
 
@@ -375,9 +389,15 @@ Changed-net list           ``flow/global_route.tcl``    After direct database ed
                                                         placement estimate clears the list.
 Shared tie cells           ``flow/place.tcl``           repair_tie_fanout gave each of 9,800
                                                         constant loads a tie cell of its own.
-cfg_clk delay chain        ``flow/backend.tcl``         cfg_clk's smaller tree came out shorter than
-                                                        core_clk's, and the clocks are timed as
-                                                        synchronous.
+cfg_clk delay chain        ``flow/backend.tcl``,        cfg_clk's smaller tree came out shorter than
+                           ``flow/eco.tcl``             core_clk's, and the clocks are timed as
+                                                        synchronous. The global-route estimate errs
+                                                        in opposite directions on the two trees, so
+                                                        the ECO trims the chain once more.
+Tree sizing and fanout     ``flow/backend.tcl``, run    The tree builder chose buf_16 for every stage
+                           by ``flow/cts.tcl``          (half the block's power in r19), and with
+                                                        repeaters 300 um apart it left small gated
+                                                        branches' roots over the fanout limit.
 Scan-enable hold           ``flow/backend.tcl``         The flow constraints' hold multicycle at
                                                         cfg_clk registers counts in core_clk periods.
 Setup repair at grt        ``flow/global_route.tcl``    Detours around the SRAMs left one-drive gates

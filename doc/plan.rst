@@ -818,10 +818,35 @@ Clock tree
 ----------
 
 Each clock has a tree of its own, built from its port by the tree builder with plain buffers,
-because the kit has no clock buffer. The builder may choose sg13g2_buf_4, buf_8 or buf_16, and it
-chose buf_16 for every stage. Leaf clusters take at most eight sinks within 60 um, since the kit's
-fanout limit of 8 holds on clock nets too, and buffers are at most 100 um apart. Levels are
-balanced. The tree routes on Metal2 to Metal5 with the default rule.
+because the kit has no clock buffer. Leaf clusters take at most eight sinks within 60 um, since the
+kit's fanout limit of 8 holds on clock nets too, and repeaters stand 300 um apart. The tree routes on
+Metal2 to Metal5 with the default rule.
+
+From release 1.2 on, the flow sizes the tree itself, before the clock tree stage's timing repair,
+so that repair sees the final tree. Release 1.1's builder chose sg13g2_buf_16 for every stage and
+put a repeater every 100 um, which made r19's trees 2,274 cells and 102,771 um2, 16 levels deep on
+core_clk, and 34.37 mW of the workload's 66.05 mW. After the tree is built, the flow:
+
+* removes the builder's latency buffers, whose balancing the flow's own steps replace,
+* gives every tree net over the fanout limit of 8 a stage of buf_8 buffers, one for each group of
+  eight loads, since the builder puts no buffer on the upper levels of a small gated branch that
+  spans less than the repeater spacing (run r20),
+* gives the flip-flops that hang on an inner net of the tree leaf buffers of their own, in groups
+  of eight within 60 um, since those flip-flops were about 0.2 ns early,
+* sizes each leaf buffer to the smallest of buf_4, buf_8 and buf_16 whose slow-corner output slew
+  on its own load stays within 0.10 ns, and each inner stage to the smaller of buf_8 and buf_16
+  within 0.07 ns, which leaves 50 to 80 ps for routing below the 150 ps clock-pin limit,
+* delays the register tree's root with buf_8 cells to the latest gated branch, since a gated
+  branch can only be delayed further, and then brings the other branches and cfg_clk to the free
+  flip-flops as below,
+* trims the leaf sizes one step at a time, keeping a step only where it brings the leaf's flip-flops
+  nearer their clock's mean by more than 0.03 ns and the slew stays within 0.12 ns, and sizes up
+  any leaf over 0.12 ns whatever its offset.
+
+The global route stage repeats the balancing and the trim on the global routes. The first ECO round
+sizes up any leaf still over 0.12 ns on the extracted block and trims the cfg_clk chain there (see
+cfg_clk alignment below). A trim of every leaf to the mean on the extracted block was measured in
+run r21 and dropped, since it moved the skew by 0.002 ns for 616 um2 of tree area.
 
 The tree is built with ``-apply_ndr none`` because repair after a tree with a non-default rule
 stopped on ODB-0445 ("No undo_updateField support for type dbTechNonDefaultRule"). The cause is in
@@ -877,7 +902,10 @@ one after another at the cfg_clk port. Each cell adds about 0.13 ns, more than t
 and in run r13 the chain ended 0.09 ns late. The chain is therefore built to end late by less than
 one step, and its cells are then sized up to buf_8 or buf_16, nearest the port first, while that
 brings cfg_clk's mean nearer core_clk's. The global route stage does the same again on the global
-routes.
+routes. In r19 cfg_clk still landed 0.118 ns early on the extracted block, because the global-route
+estimate errs in opposite directions on the two trees, so from release 1.2 on the first ECO round
+sizes the chain's buffers once more on the extracted block and routes their nets again. Only where
+sizes alone leave cfg_clk more than 0.04 ns off does it add or remove one chain buffer.
 
 Skew and insertion targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -974,6 +1002,59 @@ directions on the two trees.
 
 Hold is repaired after the tree at both corners with a 0.05 ns margin, the slow corner binding at
 the SRAM inputs.
+
+Release 1.2 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 rebuilds the trees for power and area and keeps release 1.1's RTL, synthesized
+netlist, floorplan, power grid and placement. Its targets are measured on the release build's
+final block. They are the specification's targets for the release and are not sign-off limits.
+
+=================================================  ==================  ====================
+Figure                                             Release 1.1 (r19)   Release 1.2 target
+=================================================  ==================  ====================
+Clock network power, sign-off's split, workload    34.37 mW            at most 20.0 mW
+Total power on the workload                        66.05 mW            at most 52 mW
+Clock tree cells and area, both clocks, no gates   2,274, 102,771 um2  at most 51,000 um2
+core_clk skew at the flip-flops, slow, OpenRCX     0.418 ns            at most 0.3 ns
+cfg_clk mean against core_clk's, slow, OpenRCX     -0.118 ns           within 0.04 ns
+core_clk mean insertion, slow and fast             2.546, 1.109 ns     at most 2.55, 1.11 ns
+Clock-pin slew, worst                              131.9 ps            at most 150 ps
+Routed, extracted hold before the ECO, both        -0.407, -0.179 ns   at least 0 ns
+corners
+=================================================  ==================  ====================
+
+The tree area follows from the leaf load. A leaf drives eight clock pins within 60 um, about
+30 fF, which a buf_4 drives within the slew target. At eight flip-flops a leaf, at least 1,091 of
+r19's 2,274 tree cells are leaves, all buf_16 there. Sized leaves and a trunk with a third of the repeaters bring
+the tree to about half of r19's area, which sets the target at 51,000 um2. The clock network's
+power is the tree buffers' internal power and the switching of the clock nets. The switched
+capacitance of the flip-flops' clock pins stays, while the buffers' internal power and input pins
+fall with the area, which gives at most 20.0 mW. The rest of the workload's power is unchanged,
+so the total follows as 66.05 - 34.37 + 20.0, about 52 mW. The skew target is the 0.3 ns derived
+above, and cfg_clk's alignment keeps its 0.04 ns aim, now judged on OpenRCX parasitics. Smaller
+buffers are slower per stage (about 164 ps for buf_4 against 118 ps for buf_16 at 30 fF), but the
+chip balances its tree and the port budgets against the published insertion, so the mean
+insertion must not rise above release 1.1's. The clock-pin slew stays within the specification's
+150 ps. Hold must close before the ECO, so that the ECO stays a repair of the few paths that
+extraction moves.
+
+Skew budget by stage. In r19 routing added about 0.15 ns to the clock tree stage's skew (0.266 ns
+at the tree, 0.342 ns on the global routes, 0.418 ns extracted), and smaller buffers follow load
+error more closely (about 1.16 ps per fF for buf_4 against 0.29 ps for buf_16). The clock tree
+stage therefore aims at 0.3 ns less that addition, 0.15 ns, and the global route stage and the
+first ECO round trim the leaves again on their own parasitics.
+
+Hold margin at global routing. Hold is repaired at the global route stage after its slew and
+setup repair, at both corners, because the slew repair speeds up paths that the clock tree stage
+had repaired. The margin comes from the per-endpoint slack differences between the global-route
+and extracted databases at each corner (``make hold-margin``), not from the worst slacks, which
+belong to different endpoints. Paths between cfg_clk and core_clk carry at least the 0.13 ns that
+they lost in r19, and the rest 0.05 ns. In r20, over the endpoints within 0.3 ns of a violation,
+the 99th percentile of the loss was 0.039 ns at the fast corner (registers to SRAM inputs) and
+0.067 ns between the clocks. The fast corner binds the repair, and the slow corner ended repair at
+0.165 ns, above its own largest loss of 0.114 ns. The routed block of r20 was hold-clean before
+the ECO at both corners (+0.081 and +0.019 ns).
 
 Stage margins
 -------------

@@ -26,6 +26,8 @@ r15    be9b337*  routed, no ECO     4            -0.509    -2.304    -0.010    0
 r16    02005b0   first ECO round    4            -0.039    -0.085    -0.010    0         0      1,031,283
 r17    e20fae0*  finished           4            +0.360    0         +0.020    0         0      1,047,678
 r19    2ed5cae   signed off         4            +0.360    0         +0.020    0         0      1,047,678
+r20    a36be09   sign-off failed    4            +0.319    0         +0.022    0         0      992,471
+r21    c5a75fd*  sign-off failed    4            +0.295    0         +0.022    0         0      994,979
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -49,5 +51,9 @@ ran global and detailed routing with a 1 ns slew limit for the repair at global 
 the clean build of release 1.1 at commit 2ed5cae, from an empty build folder, and repeats r16 and
 r17 figure for figure. r18, a clean build of the same flow, was stopped at global routing when its
 session ended, and is not recorded. The whole sign-off runs of r04 to r07, r10, r12 and r19 and
-their figures are in each run's record. The last run started with ``--record`` (r19) wrote
-``signoff.csv`` in this folder.
+their figures are in each run's record. r20 is the first build of release 1.2's rebuilt clock
+trees, a clean build from an empty folder at commit a36be09, whose sign-off failed on one leaf's
+clock-pin slew and on seven tree nets over the fanout limit. r21 took r20's build through placement
+(asterisk) and ran the leaf groups and the slew-aware leaf trim of commit c5a75fd from the clock
+tree stage on. Their sign-off runs used ``--record`` in their own clones, so ``signoff.csv`` in
+this folder is still r19's, the last release run.
