@@ -36,6 +36,23 @@ cfg_clk   fast    1.038      0.970      1.061      0.092
 The SRAM clock pins are reached at 2.44 ns (slow) and 1.06 ns (fast) in mean, about one buffer
 stage before the flip-flops.
 
+Release 1.2 rebuilds the clock trees with smaller buffers and lowers these delays. Its flow's last
+measuring build, run r23, gives the following on the extracted final block. Release 1.2's own
+build restates them, and its views carry them in their clock-to-output and setup arcs.
+
+========  ======  =========  =========  =========  =========
+Clock     Corner  Mean (ns)  Min (ns)   Max (ns)   Skew (ns)
+========  ======  =========  =========  =========  =========
+core_clk  slow    2.096      1.989      2.223      0.234
+core_clk  fast    0.898      0.843      0.961      0.118
+cfg_clk   slow    2.093      2.039      2.129      0.090
+cfg_clk   fast    0.876      0.848      0.905      0.057
+========  ======  =========  =========  =========  =========
+
+The SRAM clock pins are then reached at 1.94 ns (slow) and 0.84 ns (fast) in mean, and cfg_clk's
+mean lies 0.003 ns before core_clk's at the slow corner and 0.022 ns before it at the fast corner.
+Balance the chip's tree against the figures of the release that you integrate.
+
 The block times the two clocks as one synchronous pair and has no synchronizer between them. A
 path from one domain to the other therefore gets one core_clk period, and any difference in
 arrival between the two clock ports adds to the skew of those paths. The mean insertion delays of

@@ -845,8 +845,9 @@ core_clk, and 34.37 mW of the workload's 66.05 mW. After the tree is built, the 
 
 The global route stage repeats the balancing and the trim on the global routes. The first ECO round
 sizes up any leaf still over 0.12 ns on the extracted block and trims the cfg_clk chain there (see
-cfg_clk alignment below). A trim of every leaf to the mean on the extracted block was measured in
-run r21 and dropped, since it moved the skew by 0.002 ns for 616 um2 of tree area.
+cfg_clk alignment below). A trim of every leaf to the mean on the extracted block was measured and
+dropped: it gained 0.002 ns of skew for 616 um2 of tree area in run r21 and 0.028 ns for 697 um2 in
+r22, which took the trees over their area target, while the skew without it is 0.234 ns (r23).
 
 The tree is built with ``-apply_ndr none`` because repair after a tree with a non-default rule
 stopped on ODB-0445 ("No undo_updateField support for type dbTechNonDefaultRule"). The cause is in
@@ -1042,8 +1043,15 @@ extraction moves.
 Skew budget by stage. In r19 routing added about 0.15 ns to the clock tree stage's skew (0.266 ns
 at the tree, 0.342 ns on the global routes, 0.418 ns extracted), and smaller buffers follow load
 error more closely (about 1.16 ps per fF for buf_4 against 0.29 ps for buf_16). The clock tree
-stage therefore aims at 0.3 ns less that addition, 0.15 ns, and the global route stage and the
-first ECO round trim the leaves again on their own parasitics.
+stage therefore carries a skew budget of 0.3 ns less the routing addition measured in the
+measuring builds. With the leaves trimmed again on the global routes, release 1.2's tree gains
+0.064 ns from the clock tree stage to the extracted block (r22 and r23: 0.170, 0.191 and 0.234 ns),
+so the stage's budget is about 0.24 ns, and it reaches 0.170 ns.
+
+Release 1.2's flow meets every target in its last measuring build r23 (SIGNOFF PASS): 18.88 mW of
+clock network power and 50.37 mW in all, 50,856 um2 of tree, 0.234 ns of skew, cfg_clk 0.003 ns
+before core_clk's mean, insertion 2.096 and 0.898 ns, 65.9 ps of clock-pin slew, and routed hold
+of +0.081 and +0.023 ns before the ECO. The run records r20 to r23 give the steps.
 
 Hold margin at global routing. Hold is repaired at the global route stage after its slew and
 setup repair, at both corners, because the slew repair speeds up paths that the clock tree stage

@@ -168,9 +168,10 @@ proc start_incremental_routing {} {
 set before [layout_record]
 
 # Size up the leaf buffers over the slew limit on the extracted wires
-# Only the first round does it. The window of 1 ns keeps every other leaf as it is: trimming leaves to their
-# clock's mean here resized 163 leaves in run r21 for 0.002 ns of skew and 616 um2 of tree area. A changed
-# size turns the round's repair on, which legalizes the cell and routes its nets again.
+# Only the first round does it. The window of 1 ns keeps every other leaf as it is. Trimming every leaf to its
+# clock's mean here gained 0.002 ns of skew for 616 um2 of tree area in run r21, and 0.028 ns for 697 um2 in
+# r22, which took the trees over their 51,000 um2 target while the skew without it stays inside 0.3 ns (r23).
+# A changed size turns the round's repair on, which legalizes the cell and routes its nets again.
 if {$from_stage eq "7_route"} {
   set leaf_start [clock seconds]
   set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -28,6 +28,8 @@ r17    e20fae0*  finished           4            +0.360    0         +0.020    0
 r19    2ed5cae   signed off         4            +0.360    0         +0.020    0         0      1,047,678
 r20    a36be09   sign-off failed    4            +0.319    0         +0.022    0         0      992,471
 r21    c5a75fd*  sign-off failed    4            +0.295    0         +0.022    0         0      994,979
+r22    d853b08*  signed off         4            +0.376    0         +0.023    0         0      995,608
+r23    7104e55*  signed off         4            +0.398    0         +0.023    0         0      994,912
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -55,5 +57,8 @@ their figures are in each run's record. r20 is the first build of release 1.2's 
 trees, a clean build from an empty folder at commit a36be09, whose sign-off failed on one leaf's
 clock-pin slew and on seven tree nets over the fanout limit. r21 took r20's build through placement
 (asterisk) and ran the leaf groups and the slew-aware leaf trim of commit c5a75fd from the clock
-tree stage on. Their sign-off runs used ``--record`` in their own clones, so ``signoff.csv`` in
-this folder is still r19's, the last release run.
+tree stage on. r22 did the same with the fanout split of commit d853b08 and passed sign-off. r23
+took r22's build through detailed routing (asterisk) and ran the ECO and the stages after it
+without the ECO's leaf trim (commit 7104e55). It is release 1.2's flow and meets every release 1.2
+target, but it is not a release run. The sign-off runs of r20 to r23 used ``--record`` in their own
+clones, so ``signoff.csv`` in this folder is still r19's, the last release run.

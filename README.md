@@ -30,6 +30,15 @@ that no stage reads.
 
 Release 1.0 is commit e212586, run r12, and stays buildable from that commit.
 
+**Release 1.2 is not released yet.** It rebuilds the clock trees for power and area, with the RTL,
+netlist, floorplan, power grid and placement of release 1.1 (see doc/plan.rst, Clock tree). Its
+flow is settled, and its last measuring build, r23 (flow of commit 7104e55, from r22's routed
+stages), ended SIGNOFF PASS and meets every release 1.2 target: clock network power 18.88 mW
+against 34.37 mW, 50.37 mW in all, a tree of 50,856 um2 against 102,771 um2, core_clk skew 0.234 ns,
+cfg_clk 0.003 ns before core_clk's mean, and hold met before the ECO at both corners. Release 1.2's
+own build, `make signoff` and `make handoff` in a fresh clone from an empty folder, has not been
+run, so the figures below stay release 1.1's unless a row names r23.
+
 Open, and listed in [signoff/pending](signoff/pending) with their figures and attempts, so r19 was
 not run with `--release`:
 
@@ -37,13 +46,15 @@ not run with `--release`:
   10% of OpenRCX (90% required) and 89 of the 100 worst paths within 5% (r19). Coupling
   sets the spread, and no per-layer capacitance gets past about 56% (record r07c).
 - Clock skew. core_clk's skew at the flip-flops is 0.418 ns at the slow corner (r19), against the
-  0.3 ns target that doc/plan.rst derives. The gated branches are balanced on the global routes, so
-  the register tree itself sets it: the free flip-flops spread over 0.383 ns. cfg_clk lands 0.118
-  ns before core_clk's mean, against an aim of 0.04 ns.
+  0.3 ns target that doc/plan.rst derives, and cfg_clk lands 0.118 ns before core_clk's mean,
+  against an aim of 0.04 ns. Release 1.2's flow reaches 0.234 ns and -0.003 ns (r23), and the row
+  goes once its release build confirms them.
 
 Also open, and not sign-off items: placement ends at +0.164 ns against its 0.3 ns margin (r19, the
-dci_encoder span check and the dmrs_gen c_init product), and hold at the SRAM data inputs is short
-before the ECO (-0.407 ns at the slow corner), which the ECO repairs. Six mutants survive the
+dci_encoder span check and the dmrs_gen c_init product, the same in r20), and in release 1.1 hold
+at the SRAM data inputs is short before the ECO (-0.407 ns at the slow corner), which the ECO
+repairs. Release 1.2's flow repairs hold at global routing and is hold-clean before the ECO (r20
+to r23). Six mutants survive the
 sign-off draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves
 three undecided, and `make sweep-mutants` finds all six equal to the RTL at every port in 7,391
 simulated runs (doc/verification.rst).
@@ -64,7 +75,13 @@ simulated runs (doc/verification.rst).
 | Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r19 |
 | Clock-pin slew | at most 150 ps | 131.9 ps | signoff clocks, r19 |
 | Placed cells, final block | none | 52,911 | signoff placement, r19 |
-| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.418 ns | `reports/final_clock.txt`, r19 |
+| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.418 ns; 0.234 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
+| Clock network power, signoff's split on the workload | at most 20.0 mW (release 1.2, doc/plan.rst) | 34.37 mW; 18.88 mW in r23 | signoff power, r19 and r23 |
+| Total power on the workload, release 1.2 | at most 52 mW (doc/plan.rst) | 50.37 mW in r23 | signoff power, r23 |
+| Clock tree area, both clocks, gates excluded | at most 51,000 um2 (release 1.2, doc/plan.rst) | 102,771 um2; 50,856 um2 in r23 | `make tree-cells`, r19 and r23 |
+| core_clk mean insertion, slow and fast | at most 2.55 and 1.11 ns (release 1.2, doc/plan.rst) | 2.546 and 1.109 ns; 2.096 and 0.898 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
+| cfg_clk mean against core_clk's, slow corner | within 0.04 ns (doc/plan.rst) | -0.118 ns; -0.003 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
+| Routed, extracted hold before the ECO, slow and fast | at least 0 ns (release 1.2, doc/plan.rst) | -0.407 and -0.179 ns; +0.081 and +0.023 ns in r23 | detailed route stage, r19 and r22 (r23's routed block) |
 | Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 50.3% of 10,958 nets (global-route estimate) | `make correlation`, r19 |
 | 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 (global-route estimate) | `make correlation`, r19 |
 | Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | routed 0.045 ns faster (+0.314 to +0.360 ns), 0.3 ns carried | `make margins`, r19 |
@@ -136,7 +153,8 @@ It ends with a line `N passed, N failed`.
 | `make prove-mutants` | formal proofs that the surviving mutants equal the RTL at their ports (`make prove-mutants-bad` shows one failing) |
 | `make sweep-mutants` | the surviving mutants against the RTL at every output port in every cycle, over every bench run and swept core resets (`make sweep-mutants-bad` shows one failing) |
 | `make tree-cells` | the clock tree's cells by size and by level, in `build/epdcch/reports/tree_cells.txt`, on the final block |
-| `make signoff` | the whole flow, then `signoff run -j 8 --record` and the project's own checks: four-state check, scan shift on the final netlist, floorplan and scan check, skew, insertion delay and utilization of the final block, layer RC fit into the run folder, correlation and stage margin |
+| `make hold-margin` | hold slack per endpoint on the global routes against the extracted block, at each corner and by path class, with the global routing hold margins that the losses imply |
+| `make signoff` | the whole flow with its layout pictures (final layout, global-route usage, routed clock nets, clock tree cells by level), then `signoff run -j 8 --record` and the project's own checks: four-state check, scan shift on the final netlist, floorplan and scan check, skew, insertion delay and utilization of the final block, layer RC fit into the run folder, correlation and stage margin |
 | `make scan-shift`, `make rc-fit`, `make correlation`, `make margins` | the project's own checks on the placed or routed block |
 | `make ci-flow` | the flow through detailed placement, as CI runs it |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
