@@ -315,6 +315,12 @@ margins            the stage margin record (setup WNS of the clock tree stage ag
 It ends with ``N passed, N failed``. A miss of either part stays in ``signoff/pending`` with its
 figure until a run meets it.
 
+``make hold-margin`` is a report rather than a check. It times hold on ``6_grt.odb`` and on
+``7_route.odb`` with its OpenRCX parasitics, each corner in a session of its own, and gives the
+loss of each endpoint from the global routes to the extracted block by path class, with the hold
+margins for the global route stage that the losses imply (``hold_margin.txt`` in the run folder).
+It stops on a missing database or SPEF, and on a report line that it cannot read.
+
 ``make power-sources`` writes ``signoff/power_sources.toml``, the feed points for the IR-drop
 check, from the power grid at the chip's TopMetal2 pitch (``FEED_PITCH_UM``, default 100). Run it
 again when the grid or the chip's strap pitch changes, and commit the file.
