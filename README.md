@@ -25,8 +25,8 @@ Every stage figure of r19 is that of the measuring builds r16 and r17, since the
 thread counts. The die is the frozen outline of 2,096.64 x 1,398.60
 um, and the RTL is release 1.0's with three changes after freeze (the occupancy record's register
 stage, a local write request in the mapper and the coded-bit shift ahead of the take, see
-doc/plan.rst, Changes after freeze). Later commits on main change documents, records and scripts
-that no stage reads.
+doc/plan.rst, Changes after freeze). Later commits on main carry release 1.2's clock tree flow,
+so release 1.1 is rebuilt from commit 2ed5cae.
 
 Release 1.0 is commit e212586, run r12, and stays buildable from that commit.
 
@@ -54,7 +54,7 @@ Also open, and not sign-off items: placement ends at +0.164 ns against its 0.3 n
 dci_encoder span check and the dmrs_gen c_init product, the same in r20), and in release 1.1 hold
 at the SRAM data inputs is short before the ECO (-0.407 ns at the slow corner), which the ECO
 repairs. Release 1.2's flow repairs hold at global routing and is hold-clean before the ECO (r20
-to r23). Six mutants survive the
+to r23). Its trees are 50,856 um2 in r23, only 144 um2 under the 51,000 um2 target. Six mutants survive the
 sign-off draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves
 three undecided, and `make sweep-mutants` finds all six equal to the RTL at every port in 7,391
 simulated runs (doc/verification.rst).
