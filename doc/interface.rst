@@ -50,8 +50,9 @@ are I and 27:14 are Q of antenna 2j, bits 41:28 are I and 55:42 Q of antenna 2j 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Bits not listed read as zero and ignore writes.
-wstrb is honoured per byte. An address outside the table returns SLVERR and changes nothing.
+Addresses are byte addresses of 32-bit registers, and their two low bits are ignored. Bits not
+listed read as zero and ignore writes. wstrb is honoured per byte. An address outside the table
+returns SLVERR and changes nothing. A write to an RO register is answered OKAY and changes nothing.
 
 =======  ===========  ====  =====================================================================
 Address  Name         Type  Fields
@@ -67,7 +68,8 @@ Address  Name         Type  Fields
 0x020    SET1         RW    as SET0
 0x024    SET1_PRB_A   RW    as SET0_PRB_A
 0x028    SET1_PRB_B   RW    as SET0_PRB_B
-0x030    COMMIT       RW    sfn 9:0, subframe 19:16; a write commits the registers above
+0x030    COMMIT       RW    sfn 9:0, subframe 19:16; a write commits the registers above;
+                            reads back the value last written, also after a rejected commit
 0x034    COMMIT_STAT  RO    pending 0, busy 1 (validating), rejected 2 (last commit)
 0x040    STATUS       RO    weight buffer 0 loaded 0, weight buffer 1 loaded 1, drain active 2,
                             subframe collecting 3, last snapshot time 29:16

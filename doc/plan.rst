@@ -70,21 +70,26 @@ by the subframe number modulo two. A subframe can start collecting only when the
 subframe with the same index has completed.
 
 The last descriptor of a subframe (the one with the last flag) is accepted only when every
-earlier subframe has completed and the subframe's weight buffer holds complete weights. The
-descriptor waits in the port's input register with desc_ready low until then. This hold keeps the
+earlier subframe has completed and the subframe's weight buffer holds complete weights. Its
+header waits in the input register with desc_ready low, also when its payload never comes, so the
+weights of every subframe whose last header is sent must be written. This hold keeps the
 latency from the last descriptor within one OFDM symbol at both lane counts, because the drain of
 the subframe ahead never adds to it.
 
-A subframe whose snapshot enables no set completes without output beats as soon as its
-descriptors have been processed. It releases its buffers then and sets the empty-subframe status
-bit. An aborted subframe (see `Errors`_) completes in the same way and sets only the abort bit.
+A subframe whose snapshot enables no set completes without output beats as soon as its descriptors
+have been processed. It releases its buffers then and sets the empty-subframe status bit. An aborted
+subframe (see `Errors`_) completes in the same way and sets the abort bit instead of the empty bit.
+Its DCIs checked before the abort keep their skip bits and those mapped count in COUNT. It releases
+the weights that its buffer holds when it completes, even weights written for the next subframe of
+that parity.
 
 Weight buffer b is loaded from the accepted write with wt_last to buffer b until the subframe that
-uses it completes. While it is loaded, a write to it waits in the port's input register with
-wt_ready low. The flag clears on the edge that releases the buffer and is set again only by a
-wt_last write accepted after that edge, so a held last descriptor of the next subframe of the same
-parity never sees the old weights as loaded. The last descriptor of every subframe, even one
-whose configuration enables no set, waits for its buffer to be loaded.
+uses it completes. Words that a load does not write keep their values. While it is loaded, a write
+to it waits in the port's input register with wt_ready low. The flag clears on the edge that
+releases the buffer and is set again only by a wt_last write accepted after that edge, so a held
+last descriptor of the next subframe of the same parity never sees the old weights as loaded. The
+last descriptor of every subframe, even one whose configuration enables no set, waits for its buffer
+to be loaded.
 
 Descriptor format
 -----------------
@@ -293,20 +298,23 @@ Errors
 A DCI is skipped, with its own sticky error bit, when its set is not enabled, its aggregation level
 code is above 5 or above what the set holds, its first ECCE is not a multiple of L or its ECCEs run
 past the set, its ECCEs overlap those of an earlier DCI of the same set and subframe, or its length
-is 0 or above 64. A skipped DCI writes nothing into the grid.
+is 0 or above 64. When several checks fail, only the first in this order sets its bit. A skipped
+DCI writes nothing into the grid.
 
 The descriptor port resynchronizes on desc_first. After a core reset, and whenever a beat arrives
 out of order (a payload without a header, or a header while a payload is expected), beats are
 discarded until a header arrives, and the framing error bit is set. A header that arrives while a
-payload is expected starts a new descriptor and the earlier header is dropped.
+payload is expected starts a new descriptor and the earlier header is dropped. A header opens its
+subframe when it is taken, so a dropped header of another time leaves a subframe that the next
+header aborts.
 
 A subframe closes only at its last flag. Descriptors beyond the sixteenth of a subframe are dropped
 with the overflow bit set, and the last flag still closes the subframe. A header with another time
 while a subframe is collecting aborts that subframe: its DCIs produce no output, it completes
 without output beats, and the abort bit is set. A header with a subframe number above 9 is dropped
-with the framing bit set. The framing bit is set only when a beat is discarded. A sticky error
-bit that is set by the core and cleared by a write to the ERROR register on the same edge stays
-set.
+with the framing bit set and aborts nothing. The framing bit is set only when a beat is discarded. A
+sticky error bit that is set by the core and cleared by a write to the ERROR register on the same
+edge stays set.
 
 Clocks, resets and test
 -----------------------
