@@ -235,8 +235,8 @@ whole sign-off run of r07.
      - The first ECO round trims the cfg_clk alignment chain on the routed, extracted block by
        swapping its buffers' sizes, adds or removes one chain buffer only where sizes alone miss
        0.04 ns, routes the changed nets again and checks hold after it.
-     - ``final_clock.txt`` and the ECO summary of the measuring builds r20 to r22, and their
-       sign-off hold
+     - ``final_clock.txt`` and the ECO summary of the measuring builds r20 to r23 and of the
+       release build r24 (cfg_clk 0.003 ns before core_clk's mean), and their sign-off hold
    * - 25
      - Resizing alone cannot reach 0.3 ns of skew. Routing adds about 0.15 ns to the clock tree
        stage's figure, no run went below 0.266 ns there, and smaller stages carry more load
@@ -245,7 +245,8 @@ whole sign-off run of r07.
      - The trunk repeaters go first (buffers 300 um apart instead of 100), then every stage is
        sized to a slew target. The clock tree stage's skew is held well inside 0.3 ns less the
        routing addition, and the final skew is judged on OpenRCX parasitics only.
-     - ``cts_clock.txt``, ``grt_clock.txt`` and ``final_clock.txt`` of r20 to r22
+     - ``cts_clock.txt``, ``grt_clock.txt`` and ``final_clock.txt`` of r20 to r23 and of the
+       release build r24 (0.170, 0.191 and 0.234 ns)
    * - 26
      - A hold margin read from the worst slacks at global and detailed routing (-0.413 and
        -0.407 ns) shows a move of 0.006 ns, but the two are different endpoints. Paths between
@@ -256,8 +257,9 @@ whole sign-off run of r07.
        0.05 ns in general and 0.13 ns on paths between the two clocks. The per-endpoint slack
        differences between the global-route and extracted databases are reported by ``make
        hold-margin`` at each corner.
-     - routed, extracted hold before the ECO in r20 to r22, both corners, and ``make
-       hold-margin`` on r20
+     - routed, extracted hold before the ECO in r20 to r23 and in the release build r24 (+0.081
+       and +0.023 ns), and ``make hold-margin`` on r20 and r24 (largest near-critical loss 0.043
+       ns in general and 0.047 ns between the clocks in r24)
    * - 27
      - The integration notes give core_clk's insertion as 2.55 ns slow and 1.11 ns fast, and the
        port budgets count from the mean arrival. Smaller buffers are slower per stage (about
@@ -266,7 +268,8 @@ whole sign-off run of r07.
      - medium
      - The mean insertion must not exceed release 1.1's figures, and the integration notes and
        the views give the new ones.
-     - ``final_clock.txt`` and the view check of r20 to r22
+     - ``final_clock.txt`` and the view check of r20 to r23 and of the release build r24 (2.096
+       ns slow and 0.898 ns fast, both views within 0.010 ns of the block)
 
 The first review also recomputed the memory sizes and address maps, the macro area, the pin
 counts on each edge, the registered SRAM read, the five-edge pipeline, the port budgets, the

@@ -16,29 +16,13 @@ Both clocks come from one source in the chip's clock generator.
 Port       Period     Source and phase                                    Insertion delay, mean
                                                                           (slow / fast corner)
 =========  =========  ==================================================  =========================
-core_clk   7.44 ns    clock generator, 134.4 MHz                          2.55 ns / 1.11 ns
-cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.43 ns / 1.04 ns
+core_clk   7.44 ns    clock generator, 134.4 MHz                          2.10 ns / 0.90 ns
+cfg_clk    14.88 ns   core_clk's source divided by two, rising edges      2.09 ns / 0.88 ns
                       aligned with every other rising edge of core_clk
 =========  =========  ==================================================  =========================
 
-The insertion delays are those of run r19, release 1.1, from the clock port to the flip-flops'
+The insertion delays are those of run r24, release 1.2, from the clock port to the flip-flops'
 clock pins, on the extracted final block (``reports/final_clock.txt``).
-
-========  ======  =========  =========  =========  =========
-Clock     Corner  Mean (ns)  Min (ns)   Max (ns)   Skew (ns)
-========  ======  =========  =========  =========  =========
-core_clk  slow    2.546      2.353      2.771      0.418
-core_clk  fast    1.109      1.020      1.257      0.237
-cfg_clk   slow    2.428      2.281      2.472      0.191
-cfg_clk   fast    1.038      0.970      1.061      0.092
-========  ======  =========  =========  =========  =========
-
-The SRAM clock pins are reached at 2.44 ns (slow) and 1.06 ns (fast) in mean, about one buffer
-stage before the flip-flops.
-
-Release 1.2 rebuilds the clock trees with smaller buffers and lowers these delays. Its flow's last
-measuring build, run r23, gives the following on the extracted final block. Release 1.2's own
-build restates them, and its views carry them in their clock-to-output and setup arcs.
 
 ========  ======  =========  =========  =========  =========
 Clock     Corner  Mean (ns)  Min (ns)   Max (ns)   Skew (ns)
@@ -49,17 +33,21 @@ cfg_clk   slow    2.093      2.039      2.129      0.090
 cfg_clk   fast    0.876      0.848      0.905      0.057
 ========  ======  =========  =========  =========  =========
 
-The SRAM clock pins are then reached at 1.94 ns (slow) and 0.84 ns (fast) in mean, and cfg_clk's
-mean lies 0.003 ns before core_clk's at the slow corner and 0.022 ns before it at the fast corner.
-Balance the chip's tree against the figures of the release that you integrate.
+The SRAM clock pins are reached at 1.94 ns (slow) and 0.84 ns (fast) in mean. The timing views
+carry these delays in their clock-to-output and setup arcs.
 
-The block times the two clocks as one synchronous pair and has no synchronizer between them. A
-path from one domain to the other therefore gets one core_clk period, and any difference in
-arrival between the two clock ports adds to the skew of those paths. The mean insertion delays of
-the two trees differ by 0.118 ns at the slow corner and 0.071 ns at the fast corner, with
-cfg_clk the earlier (run r19), and the routed block meets hold on those paths with the clock ports
-driven at the same instant. Drive the
-two ports from the same point of the chip's tree, so that they arrive together.
+Release 1.1 (run r19) has larger trees and later clocks: core_clk at 2.546 ns (slow) and 1.109 ns
+(fast) with 0.418 ns of skew at the slow corner, cfg_clk at 2.428 ns and 1.038 ns, and the SRAM
+clock pins at 2.44 ns and 1.06 ns. Balance the chip's tree against the figures of the release that
+you integrate.
+
+The block times the two clocks as one synchronous pair and has no synchronizer between them. A path
+from one domain to the other therefore gets one core_clk period, and any difference in arrival
+between the two clock ports adds to the skew of those paths. The mean insertion delays of the two
+trees differ by 0.003 ns at the slow corner and 0.022 ns at the fast corner, with cfg_clk the
+earlier (run r24), and the routed block meets hold on those paths with the clock ports driven at the
+same instant. Drive the two ports from the same point of the chip's tree, so that they arrive
+together.
 
 The AXI4-Lite master must be clocked by cfg_clk, or by a clock of the same frequency and phase,
 because the port's budget counts from cfg_clk.
@@ -181,8 +169,9 @@ Pitch (um)  Feed points  Worst drop VDD        Worst drop VSS        Result  Run
 800         61 / 63      0.103% (1.240 mV)     0.097% (1.160 mV)     pass    build/signoff/ir_p800
 ==========  ===========  ====================  ====================  ======  =====================
 
-Release 1.1's run r19 gives at 100 um 0.058% (0.692 mV) on VDD and 0.065% (0.781 mV) on VSS,
-with the workload's power of 66.0 mW. The wider pitches were not analysed again on it.
+Release 1.2's run r24 gives at 100 um 0.036% (0.437 mV) on VDD and 0.038% (0.450 mV) on VSS, with
+the workload's power of 50.4 mW, and release 1.1's run r19 gave 0.058% and 0.065% with 66.0 mW.
+The wider pitches were not analysed again on either.
 
 Every pitch keeps both rails far within the 2.5% limit, so the chip can place its TopMetal2
 straps up to 800 um apart, the widest pitch analysed. A wider pitch has not been analysed and
@@ -261,7 +250,7 @@ Hand-off views
 ``make handoff``, which you run after ``make signoff``, checks the timing views against the block
 (``make view-check``) and adds the technology set-up and the two records that ``make signoff``
 writes. It stops if one of them is missing or older than the routed block. The files below are
-those of run r19, release 1.1.
+those of run r24, release 1.2.
 
 ==============================  ================================================================
 File                            Contents
@@ -353,7 +342,7 @@ picosecond or less. The tolerance is well above both and well below the 24 ps by
 slow view built from run r07 was too slow, when the constraints' output load stayed in its tables.
 That view fails the check.
 
-The figures of run r19, release 1.1, are below, in ns. A negative setup means that the data may
+The figures of run r24, release 1.2, are below, in ns. A negative setup means that the data may
 arrive after the clock edge at the port, because the block's clock tree delays the registers'
 clock. The last column gives the block with the constraints' 5% derating, which the views leave to
 you.
@@ -362,12 +351,12 @@ you.
 Corner  Arc                                View     Block    View -   Block with
                                                              block    derating
 ======  =================================  =======  =======  =======  ==========
-slow    desc_data[0] rise, setup           -1.1103  -1.1103  0.0000   -0.9827
-slow    desc_data[0] fall, setup           -1.1341  -1.1341  0.0000   -1.0085
-slow    ant_data[0] rise, clock-to-output  2.7195   2.7199   -0.0004  2.8559
-slow    ant_data[0] fall, clock-to-output  2.6978   2.6979   -0.0001  2.8328
-fast    desc_data[0] rise, setup           -0.6060  -0.6060  0.0000   -0.5488
-fast    desc_data[0] fall, setup           -0.6180  -0.6180  0.0000   -0.5614
-fast    ant_data[0] rise, clock-to-output  1.2097   1.2101   -0.0004  1.2706
-fast    ant_data[0] fall, clock-to-output  1.2022   1.2025   -0.0003  1.2626
+slow    desc_data[0] rise, setup           -0.7368  -0.7368  0.0000   -0.6283
+slow    desc_data[0] fall, setup           -0.7660  -0.7660  0.0000   -0.6596
+slow    ant_data[0] rise, clock-to-output  2.3660   2.3666   -0.0006  2.4849
+slow    ant_data[0] fall, clock-to-output  2.3417   2.3421   -0.0003  2.4592
+fast    desc_data[0] rise, setup           -0.4175  -0.4175  0.0000   -0.3698
+fast    desc_data[0] fall, setup           -0.4307  -0.4307  0.0000   -0.3836
+fast    ant_data[0] rise, clock-to-output  1.0387   1.0393   -0.0006  1.0913
+fast    ant_data[0] fall, clock-to-output  1.0301   1.0305   -0.0004  1.0821
 ======  =================================  =======  =======  =======  ==========

@@ -758,21 +758,21 @@ a density of 0.60, since they fill about 40% of the area that the macros, halos 
 The figures below are over the core less the keep-out, from the stage summaries.
 
 ================================  =========  ===========================  ===========================  ===========================
-Stage                             Cells      Utilization (run r07)        Utilization (r08, r10, r12)  Utilization (r19, release 1.1)
-================================  =========  ===========================  ===========================  ===========================
-Floorplan                         49,860     52.99%                       52.99%                       53.13%
-Placement                         56,981     55.54%                       53.40% (48,962 cells)        53.60% (49,481 cells)
-Clock tree                        59,662     59.54%                       57.38% (51,591 cells)        57.59% (52,090 cells)
-Final                             59,919     59.66%                       57.49% (51,834 cells)        58.26% (52,911 cells)
-================================  =========  ===========================  ===========================  ===========================
+Stage                             Cells      Utilization (run r07)        Utilization (r08, r10, r12)  Utilization (r19, release 1.1)  Utilization (r24, release 1.2)
+================================  =========  ===========================  ===========================  ==============================  ==============================
+Floorplan                         49,860     52.99%                       52.99%                       53.13%                          53.13%
+Placement                         56,981     55.54%                       53.40% (48,962 cells)        53.60% (49,481 cells)           53.60% (49,481 cells)
+Clock tree                        59,662     59.54%                       57.38% (51,591 cells)        57.59% (52,090 cells)           55.59% (52,110 cells)
+Final                             59,919     59.66%                       57.49% (51,834 cells)        58.26% (52,911 cells)           56.32% (52,971 cells)
+================================  =========  ===========================  ===========================  ==============================  ==============================
 
 From r08 on, the placement stage lets nearby constant loads share a tie cell, which removed about
 8,000 of the 9,850 tie cells that repair_tie_fanout places at the floorplan. The floorplan keeps
 one tie cell a load, so that the outline sized from it stays as frozen.
 
-.. image:: ../runs/img/r19_final.png
+.. image:: ../runs/img/r24_final.png
 
-The routed block of runs r17 and r19, release 1.1 (the same layout). The keep-out is the empty
+The routed block of runs r23 and r24, release 1.2 (the same layout). The keep-out is the empty
 corner at the north-east.
 
 Power grid
@@ -1056,10 +1056,11 @@ measuring builds. With the leaves trimmed again on the global routes, release 1.
 0.064 ns from the clock tree stage to the extracted block (r22 and r23: 0.170, 0.191 and 0.234 ns),
 so the stage's budget is about 0.24 ns, and it reaches 0.170 ns.
 
-Release 1.2's flow meets every target in its last measuring build r23 (SIGNOFF PASS): 18.88 mW of
-clock network power and 50.37 mW in all, 50,856 um2 of tree, 0.234 ns of skew, cfg_clk 0.003 ns
-before core_clk's mean, insertion 2.096 and 0.898 ns, 65.9 ps of clock-pin slew, and routed hold
-of +0.081 and +0.023 ns before the ECO. The run records r20 to r23 give the steps.
+Release 1.2 meets every target in its release build r24 (SIGNOFF PASS), which repeats the last
+measuring build r23 figure for figure: 18.88 mW of clock network power and 50.37 mW in all,
+50,856 um2 of tree, 0.234 ns of skew, cfg_clk 0.003 ns before core_clk's mean, insertion 2.096 and
+0.898 ns, 65.9 ps of clock-pin slew, and routed hold of +0.081 and +0.023 ns before the ECO. The
+tree area is only 144 um2 under its target. The run records r20 to r24 give the steps.
 
 Hold margin at global routing. Hold is repaired at the global route stage after its slew and
 setup repair, at both corners, because the slew repair speeds up paths that the clock tree stage

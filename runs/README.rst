@@ -30,6 +30,7 @@ r20    a36be09   sign-off failed    4            +0.319    0         +0.022    0
 r21    c5a75fd*  sign-off failed    4            +0.295    0         +0.022    0         0      994,979
 r22    d853b08*  signed off         4            +0.376    0         +0.023    0         0      995,608
 r23    7104e55*  signed off         4            +0.398    0         +0.023    0         0      994,912
+r24    bbfc430   signed off         4            +0.398    0         +0.023    0         0      994,912
 =====  ========  =================  ===========  ========  ========  ========  ========  =====  ============
 
 Hold WNS is the worse of the slow and fast corners, from the flow's own analysis with OpenRCX
@@ -52,13 +53,15 @@ stopped in its first ECO round. r17 took r16's build through the clock tree stag
 ran global and detailed routing with a 1 ns slew limit for the repair at global routing. r19 is
 the clean build of release 1.1 at commit 2ed5cae, from an empty build folder, and repeats r16 and
 r17 figure for figure. r18, a clean build of the same flow, was stopped at global routing when its
-session ended, and is not recorded. The whole sign-off runs of r04 to r07, r10, r12 and r19 and
-their figures are in each run's record. r20 is the first build of release 1.2's rebuilt clock
+session ended, and is not recorded. The whole sign-off runs of r04 to r07, r10, r12, r19 and
+r24 and their figures are in each run's record. r20 is the first build of release 1.2's rebuilt clock
 trees, a clean build from an empty folder at commit a36be09, whose sign-off failed on one leaf's
 clock-pin slew and on seven tree nets over the fanout limit. r21 took r20's build through placement
 (asterisk) and ran the leaf groups and the slew-aware leaf trim of commit c5a75fd from the clock
 tree stage on. r22 did the same with the fanout split of commit d853b08 and passed sign-off. r23
 took r22's build through detailed routing (asterisk) and ran the ECO and the stages after it
 without the ECO's leaf trim (commit 7104e55). It is release 1.2's flow and meets every release 1.2
-target, but it is not a release run. The sign-off runs of r20 to r23 used ``--record`` in their own
-clones, so ``signoff.csv`` in this folder is still r19's, the last release run.
+target, but it is not a release run. r24 is the clean build of release 1.2 at commit bbfc430, from
+an empty build folder, and repeats r20 up to placement, r22 up to detailed routing and r23 after it,
+figure for figure. The sign-off runs of r20 to r23 used ``--record`` in their own clones, and
+``signoff.csv`` in this folder is r24's, the last release run.

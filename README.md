@@ -7,7 +7,7 @@ the symbols in the PRB pairs of two EPDCCH sets with their DMRS, and precodes ev
 eight antennas with weights from the beamforming unit. It is one flat block, `epdcch`, on IHP
 SG13G2 at 134.4 MHz, with nine SRAM macros, built by the team's own Yosys and OpenROAD flow.
 
-![routed layout of release 1.1](runs/img/r19_final.png)
+![routed layout of release 1.2](runs/img/r24_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and chip integration starts from
@@ -16,83 +16,72 @@ in [doc/flow.rst](doc/flow.rst).
 
 ## Status
 
-**Release 1.1 is commit 2ed5cae, run r19.** Run r19 is `make signoff` and `make handoff` in a
+**Release 1.2 is commit bbfc430, run r24.** Run r24 is `make signoff` and `make handoff` in a
 fresh clone at that commit from an empty build folder, with THREADS 4 and ROUTE_THREADS 7. Its
 whole `signoff run -j 8 --record` ended SIGNOFF PASS with 29 checks passed. The project's own
 checks after it passed six of seven, the stage-margin record among them, and failed the layer RC
 correlation, which stands in signoff/pending, so `make signoff` exits with an error for it.
-Every stage figure of r19 is that of the measuring builds r16 and r17, since the flow pins its
-thread counts. The die is the frozen outline of 2,096.64 x 1,398.60
-um, and the RTL is release 1.0's with three changes after freeze (the occupancy record's register
-stage, a local write request in the mapper and the coded-bit shift ahead of the take, see
-doc/plan.rst, Changes after freeze). Later commits on main carry release 1.2's clock tree flow,
-so release 1.1 is rebuilt from commit 2ed5cae.
+Release 1.2 rebuilds the clock trees for power and area, with the RTL, netlist, floorplan, power
+grid and placement of release 1.1 (see doc/plan.rst, Clock tree). It meets every release 1.2
+target: clock network power 18.88 mW against release 1.1's 34.37 mW, 50.37 mW in all against
+66.05 mW, a tree of 50,856 um2 against 102,771 um2, core_clk skew 0.234 ns against 0.418 ns,
+cfg_clk 0.003 ns before core_clk's mean, and hold met before the ECO at both corners. Every stage
+figure of r24 is that of the measuring builds r20 (to placement), r22 (to detailed routing) and
+r23 (after it), since the flow pins its thread counts. The die is the frozen outline of 2,096.64 x
+1,398.60 um. The commits after bbfc430 change documents, records, CI's environment and
+signoff/pending only.
 
-Release 1.0 is commit e212586, run r12, and stays buildable from that commit.
+Release 1.1 is commit 2ed5cae, run r19, and release 1.0 is commit e212586, run r12. Each stays
+buildable from its commit.
 
-**Release 1.2 is not released yet.** It rebuilds the clock trees for power and area, with the RTL,
-netlist, floorplan, power grid and placement of release 1.1 (see doc/plan.rst, Clock tree). Its
-flow is settled, and its last measuring build, r23 (flow of commit 7104e55, from r22's routed
-stages), ended SIGNOFF PASS and meets every release 1.2 target: clock network power 18.88 mW
-against 34.37 mW, 50.37 mW in all, a tree of 50,856 um2 against 102,771 um2, core_clk skew 0.234 ns,
-cfg_clk 0.003 ns before core_clk's mean, and hold met before the ECO at both corners. Release 1.2's
-own build, `make signoff` and `make handoff` in a fresh clone from an empty folder, has not been
-run, so the figures below stay release 1.1's unless a row names r23.
-
-Open, and listed in [signoff/pending](signoff/pending) with their figures and attempts, so r19 was
+Open, and listed in [signoff/pending](signoff/pending) with its figures and attempts, so r24 was
 not run with `--release`:
 
-- Layer RC correlation. The global-route estimate puts 50.3% of the nets over 100 um within
-  10% of OpenRCX (90% required) and 89 of the 100 worst paths within 5% (r19). Coupling
-  sets the spread, and no per-layer capacitance gets past about 56% (record r07c).
-- Clock skew. core_clk's skew at the flip-flops is 0.418 ns at the slow corner (r19), against the
-  0.3 ns target that doc/plan.rst derives, and cfg_clk lands 0.118 ns before core_clk's mean,
-  against an aim of 0.04 ns. Release 1.2's flow reaches 0.234 ns and -0.003 ns (r23), and the row
-  goes once its release build confirms them.
+- Layer RC correlation. The global-route estimate puts 50.2% of the nets over 100 um within
+  10% of OpenRCX (90% required) and 62 of the 100 worst paths within 5% (r24; release 1.1's r19
+  gave 50.3% and 89). Coupling sets the spread, and no per-layer capacitance gets past about 56%
+  (record r07c).
 
-Also open, and not sign-off items: placement ends at +0.164 ns against its 0.3 ns margin (r19, the
-dci_encoder span check and the dmrs_gen c_init product, the same in r20), and in release 1.1 hold
-at the SRAM data inputs is short before the ECO (-0.407 ns at the slow corner), which the ECO
-repairs. Release 1.2's flow repairs hold at global routing and is hold-clean before the ECO (r20
-to r23). Its trees are 50,856 um2 in r23, only 144 um2 under the 51,000 um2 target. Six mutants survive the
+Also open, and not sign-off items: placement ends at +0.164 ns against its 0.3 ns margin (r24, the
+dci_encoder span check and the dmrs_gen c_init product, the same since r19), and the clock trees
+are 50,856 um2, only 144 um2 under release 1.2's 51,000 um2 target (r24). Six mutants survive the
 sign-off draw. `make prove-mutants` proves three of them equal to the RTL at the ports and leaves
 three undecided, and `make sweep-mutants` finds all six equal to the RTL at every port in 7,391
 simulated runs (doc/verification.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r19 |
-| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r19 |
-| Synthesized cells | ceiling 62,000 | 40,708 (40,391 logic cells) | signoff size, r19 |
-| Line and branch coverage | at least 90% | 99.55% and 98.73% | signoff coverage, r19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r19 |
-| Die area | 2,932,000 to 2,932,400 um2 | 2,932,361 um2 | signoff goals, r19 |
-| Utilization (core less keep-out) | 53% at the floorplan | 53.13% | floorplan stage, r19 |
-| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.364 ns, hold +0.022 ns | signoff slack, r19 |
-| Static IR drop per rail | at most 2.5% | 0.065% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r19 |
-| Power on the workload | none | 66.0 mW | signoff power, r19 |
-| DRC and LVS with the kit's decks, antenna rule | clean | clean, no net over the ratio | signoff drc, lvs, antenna, r19 |
-| Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r19 |
-| Clock-pin slew | at most 150 ps | 131.9 ps | signoff clocks, r19 |
-| Placed cells, final block | none | 52,911 | signoff placement, r19 |
-| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.418 ns; 0.234 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
-| Clock network power, signoff's split on the workload | at most 20.0 mW (release 1.2, doc/plan.rst) | 34.37 mW; 18.88 mW in r23 | signoff power, r19 and r23 |
-| Total power on the workload, release 1.2 | at most 52 mW (doc/plan.rst) | 50.37 mW in r23 | signoff power, r23 |
-| Clock tree area, both clocks, gates excluded | at most 51,000 um2 (release 1.2, doc/plan.rst) | 102,771 um2; 50,856 um2 in r23 | `make tree-cells`, r19 and r23 |
-| core_clk mean insertion, slow and fast | at most 2.55 and 1.11 ns (release 1.2, doc/plan.rst) | 2.546 and 1.109 ns; 2.096 and 0.898 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
-| cfg_clk mean against core_clk's, slow corner | within 0.04 ns (doc/plan.rst) | -0.118 ns; -0.003 ns in r23 | `reports/final_clock.txt`, r19 and r23 |
-| Routed, extracted hold before the ECO, slow and fast | at least 0 ns (release 1.2, doc/plan.rst) | -0.407 and -0.179 ns; +0.081 and +0.023 ns in r23 | detailed route stage, r19 and r22 (r23's routed block) |
-| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 50.3% of 10,958 nets (global-route estimate) | `make correlation`, r19 |
-| 100 worst setup paths, pre-route against OpenRCX | within 5% | 89 of 100 (global-route estimate) | `make correlation`, r19 |
-| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | routed 0.045 ns faster (+0.314 to +0.360 ns), 0.3 ns carried | `make margins`, r19 |
+| Drain of a full 16-pair region, normalized to eight lanes | at most 2,760 cycles | 2,688 (5,375 at four lanes) | signoff bench, r24 |
+| Last descriptor to last beat | at most 9,600 cycles | 7,478 worst (two_full) | signoff bench, r24 |
+| Synthesized cells | ceiling 62,000 | 40,708 (40,391 logic cells) | signoff size, r24 |
+| Line and branch coverage | at least 90% | 99.55% and 98.73% | signoff coverage, r24 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | signoff mutants, r24 |
+| Die area | 2,932,000 to 2,932,400 um2 | 2,932,361 um2 | signoff goals, r24 |
+| Utilization (core less keep-out) | 53% at the floorplan | 53.13% | floorplan stage, r24 |
+| Setup and hold, every mode, slow and fast corners, extracted | no violation | setup +0.398 ns, hold +0.023 ns | signoff slack, r24 |
+| Static IR drop per rail | at most 2.5% | 0.038% (feeds at a 100 um TopMetal2 pitch) | signoff ir, r24 |
+| Clock network power, signoff's split on the workload | at most 20.0 mW (release 1.2, doc/plan.rst) | 18.88 mW (release 1.1: 34.37 mW) | signoff power, r24 and r19 |
+| Total power on the workload | at most 52 mW (release 1.2, doc/plan.rst) | 50.37 mW (release 1.1: 66.05 mW) | signoff power, r24 and r19 |
+| DRC and LVS with the kit's decks, antenna rule | clean | clean, no net over the ratio | signoff drc, lvs, antenna, r24 |
+| Slew, capacitance, fanout, port buffers | within limits | within limits | signoff electrical, r24 |
+| Clock-pin slew | at most 150 ps | 65.9 ps | signoff clocks, r24 |
+| Placed cells, final block | none | 52,971 | signoff placement, r24 |
+| core_clk skew at the flip-flops, slow corner | 0.3 ns (doc/plan.rst) | 0.234 ns (release 1.1: 0.418 ns) | `reports/final_clock.txt`, r24 and r19 |
+| cfg_clk mean against core_clk's, slow corner | within 0.04 ns (doc/plan.rst) | -0.003 ns (release 1.1: -0.118 ns) | `reports/final_clock.txt`, r24 and r19 |
+| core_clk mean insertion, slow and fast | at most 2.55 and 1.11 ns (release 1.2, doc/plan.rst) | 2.096 and 0.898 ns | `reports/final_clock.txt`, r24 |
+| Clock tree area, both clocks, gates excluded | at most 51,000 um2 (release 1.2, doc/plan.rst) | 50,856 um2 (release 1.1: 102,771 um2) | `make tree-cells`, r24 and r19 |
+| Routed, extracted hold before the ECO, slow and fast | at least 0 ns (release 1.2, doc/plan.rst) | +0.081 and +0.023 ns (release 1.1: -0.407 and -0.179 ns) | detailed route stage, r24 and r19 |
+| Pre-route capacitance against OpenRCX | within 10% for 90% of nets over 100 um | 50.2% of 10,896 nets (global-route estimate) | `make correlation`, r24 |
+| 100 worst setup paths, pre-route against OpenRCX | within 5% | 62 of 100 (global-route estimate) | `make correlation`, r24 |
+| Routed WNS against post-CTS WNS | moves by less than the margin carried, at most 0.3 ns | routed 0.026 ns faster (+0.327 to +0.353 ns), 0.3 ns carried | `make margins`, r24 |
 
-runs/signoff.csv is r19's record, and the run records are in [runs/](runs/README.rst).
+runs/signoff.csv is r24's record, and the run records are in [runs/](runs/README.rst).
 
 ## Size
 
 The frozen RTL synthesizes to 40,318 cells with 8,701 flip-flops and 708,819 um2 at LANES 4 (run
-r03, commit 953d6f6). Release 1.1's RTL, with its three changes after freeze, synthesizes to
-40,708 cells with 8,725 flip-flops and 712,288 um2 (run r19). The planned size had been about
+r03, commit 953d6f6). The RTL of releases 1.1 and 1.2, with its three changes after freeze,
+synthesizes to 40,708 cells with 8,725 flip-flops and 712,288 um2 (runs r19 and r24). The planned size had been about
 31,000 cells. The function was neither padded nor cut to meet it, and the outline was derived at
 RTL freeze from the synthesized area.
 `make unit-sizes` gives the size by unit (run r09, commit 4e4f167). It keeps each unit of the top
